@@ -1,0 +1,312 @@
+Crowthorne-MRC interface
+========================
+
+This is what is seen at the ports and registers of ``mrc``. It is meant to be
+verified from: every outcome below is exact unless it says that the order is
+free.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - use
+   * - ``rx_clk``
+     - in
+     - 1
+     -
+     - west
+     - forwarded sample clock, up to 625 MHz
+   * - ``rx_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - rx domain reset, active low
+   * - ``rx_data``
+     - in
+     - 12
+     - rx_clk, both edges
+     - west
+     - two 6-bit ADC codes per edge, [5:0] the earlier
+   * - ``rx_frame``
+     - in
+     - 1
+     - rx_clk, both edges
+     - west
+     - high while the edge's samples belong to the sector
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - north
+     - AHB clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - north
+     - AHB reset, active low, released synchronously
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+       ``hready``
+     - in
+     -
+     - hclk
+     - north
+     - AHB-Lite subordinate inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - north
+     - AHB-Lite subordinate outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - north
+     - interrupt, level, active high
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core domain reset, active low
+   * - ``dec_ready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - decoder accepts a beat
+   * - ``dec_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - a beat is offered
+   * - ``dec_sample[15:0]``
+     - out
+     - 16
+     - core_clk
+     - east
+     - [7:0] y[2n], [15:8] y[2n+1], signed
+   * - ``dec_decision[1:0]``
+     - out
+     - 2
+     - core_clk
+     - east
+     - [0] b_2n, [1] b_2n+1
+   * - ``dec_first``, ``dec_last``
+     - out
+     - 1
+     - core_clk
+     - east
+     - first and last beat of a pass
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - south
+     - scan shift clock
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - selects scan_clk and opens the root gates, 0 in functional mode
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16
+     - scan_clk
+     - south
+     - chain ends. The outputs are tied low in the RTL and connected by
+       the flow
+
+Receive lanes
+-------------
+
+Each lane is valid from 250 ps before to 250 ps after each ``rx_clk`` edge at
+the pins. The rising edge carries samples 4m (``rx_data[5:0]``) and 4m + 1
+(``rx_data[11:6]``), the falling edge 4m + 2 and 4m + 3. ``rx_frame`` is
+sampled on both edges with its samples. Capture rules are in the
+specification's Capture section.
+
+Decoder link
+------------
+
+A beat transfers on a rising edge of ``core_clk`` where ``dec_valid`` and
+``dec_ready`` are both 1. ``dec_valid`` never waits for ``dec_ready``, and once
+1 it stays 1, with the beat unchanged, until the beat transfers. The only
+exception is ``core_rst_n``, which drops ``dec_valid`` within four
+``core_clk`` edges of its assertion and discards the beat. Beats of one pass
+come in order, n = 0 to N/2 - 1, and passes follow each other in order. The
+beats are the same whatever the timing of ``dec_ready``.
+
+AHB-Lite
+--------
+
+Only single 32-bit transfers are supported (``hsize`` = 2). ``hburst`` and
+``hprot`` are ignored, and a burst is taken as a series of single transfers.
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. An
+OKAY transfer has no wait state. An ERROR response takes two cycles, the
+first with ``hreadyout`` 0, as the protocol requires, and the write is
+dropped. The following give ERROR:
+
+- ``hsize`` other than 2, or an address that is not word aligned
+- an address not in the map below, read or write
+- a write to a read-only register
+- a write to CONFIG, ALIGN, TARGET or a COEF register while STATUS.BUSY is 1
+- a command that is refused (see CMD), which also sets STATUS.REFUSED
+
+While ``hresetn`` is 0, ``hreadyout`` is 1 and ``hresp`` is 0. The register
+file takes a transfer in the first cycle after ``hresetn`` rises.
+
+Registers
+---------
+
+Offsets are byte addresses in ``haddr[11:0]``. Unlisted bits read 0 and are
+ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D524301
+     - identification
+   * - 0x004
+     - CMD
+     - WO
+     -
+     - [1:0] OP: 1 CAPTURE, 2 RUN, other values refused. [5:4] RECORD for
+       CAPTURE, 3 refused. Reads give ERROR
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - 0x0
+     - [0] BUSY, [1] CORE_READY, [4] DONE, [5] ABORTED, [6] REFUSED,
+       [10:8] CAPTURE_ERR per record. Bits 4 to 10 are cleared by writing 1
+   * - 0x00C
+     - IRQ_EN
+     - RW
+     - 0x0
+     - [0] DONE, [1] ABORTED, [2] REFUSED, [3] CAPTURE_ERR (any record)
+   * - 0x010
+     - CONFIG
+     - RW
+     - 0x403
+     - [2:0] PASSES, giving PASSES + 1 passes. [10:8] STEP
+   * - 0x014
+     - ALIGN
+     - RW
+     - 0x02000000
+     - [15:0] START sample. [26:16] PAIRS, the window's length in pairs.
+       PAIRS = 0 gives offsets 0 without a search
+   * - 0x018
+     - TARGET
+     - RW
+     - 0x08101008
+     - [7:0] g0, [15:8] g1, [23:16] g2, [31:24] g3, each signed
+   * - 0x01C
+     - OFFSETS
+     - RO
+     - 0x0
+     - [4:0] d_0, [12:8] d_2, signed, from the last RUN
+   * - 0x020, 0x024, 0x028
+     - LEN0 to LEN2
+     - RO
+     - 0x0
+     - [15:0] LEN_r in samples, [16] OVERRUN, from the last capture of r
+   * - 0x100 + 0x40 r + 4 j
+     - COEF r j
+     - RW
+     - 0x1000 for r = 1, j = TAPS/2, else 0
+     - [15:0] accumulator A[r][j], signed. Reads give it sign-extended.
+       j runs from 0 to TAPS - 1
+
+STATUS.BUSY is 1 from the CMD write that starts a command until the AHB side
+has seen the core's done event. CORE_READY is 0 during a core reset and until
+the AHB side has acknowledged it.
+
+``irq`` is 1 while any STATUS bit enabled in IRQ_EN is 1.
+
+Commands
+~~~~~~~~
+
+CAPTURE arms a capture of record RECORD. It ends at the end of the capture
+(the frame's falling edge, an overrun or an rx reset) and then sets DONE and
+updates LEN_r. RUN aligns the records, runs the passes and ends when the last
+pass's last beat has transferred and its decisions are written. It then sets
+DONE, updates OFFSETS and copies the adapted accumulators into the COEF
+registers.
+
+A command is refused, with ERROR and STATUS.REFUSED, when BUSY is 1, when
+CORE_READY is 0, when OP or RECORD is not valid, or for RUN when LEN1 is 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - configuration write in the cycles right after a CMD write
+     - ERROR, the register keeps its value, and the run uses the values from
+       before the CMD write
+   * - CMD write while BUSY
+     - refused, the running command is not affected
+   * - CMD write while CORE_READY is 0, or in the first cycle after
+       ``core_rst_n`` rises
+     - refused
+   * - AHB transfer in the first cycle after ``hresetn`` rises
+     - taken normally
+   * - ``core_rst_n`` during a command
+     - the command is dropped, BUSY falls and ABORTED is set, DONE is not
+       set. No beat of it comes out after the reset, not even one held in
+       the pipeline by a decoder stall
+   * - ``hresetn`` during a command
+     - registers return to defaults. The core aborts to idle. A beat already
+       offered transfers when ``dec_ready`` allows, and no beat follows it
+   * - ``rx_rst_n`` during a capture
+     - the capture ends with CAPTURE_ERR set for its record, LEN_r gives the
+       samples stored, and DONE is set
+   * - ``rx_rst_n`` during a RUN
+     - no effect on the run
+   * - capture armed while ``rx_frame`` is 1
+     - the record starts with the next frame, after ``rx_frame`` has been 0
+   * - frame longer than 37,632 samples
+     - the record holds the first 37,632, OVERRUN is set, and the rest is
+       dropped. A later capture starts clean
+   * - COEF write and a RUN's copy-back
+     - cannot meet: COEF writes are refused while BUSY
+   * - W1C write to STATUS in the same cycle as an event setting that bit
+     - the bit ends set
+   * - ``dec_ready`` low across the end of the last pass
+     - DONE waits for the last beat's transfer, and the core clock stays on
+       until it has transferred

@@ -1,0 +1,370 @@
+Crowthorne-MRC specification
+============================
+
+Crowthorne-MRC is the multi-read combining engine of the read channel. When a
+sector fails to decode, firmware rereads it at three head offsets across the
+track. The engine captures the three reads, aligns them, adapts a
+two-dimensional equalizer over them that cancels adjacent-track interference,
+and re-detects the sector with an 8-state Viterbi detector. Equalized samples
+and decisions stream to the LDPC decoder.
+
+The block is one flat level, ``mrc``, in ASAP7. It runs at a 1.0 GHz core
+clock and holds about 50,000 placed cells and 24 SRAM macros. This document is
+the plan that the RTL, the reference model (``model/mrc_model.py``) and the
+testbench are built from. Ports and registers are in the interface document,
+and the reviewed faults are in the design review.
+
+Normal operation
+----------------
+
+Firmware works in this order:
+
+1. It writes the configuration: pass count, step size, target, alignment
+   window and initial coefficients.
+2. It arms a capture of each record, r = 0, 1 and 2, one at a time. Record 1
+   is the center read and records 0 and 2 are the offset reads. A capture
+   starts at the first rising edge of ``rx_frame`` after arming and ends when
+   ``rx_frame`` falls, or when 37,632 samples are stored (overrun).
+3. It issues RUN. The engine aligns records 0 and 2 against record 1 and then
+   runs the programmed number of passes. Every pass streams one beat for each
+   pair of samples to the decoder.
+4. The engine reports DONE. The adapted coefficients are then readable in the
+   coefficient registers, and the next RUN starts from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - clock
+     - planned cells
+   * - Capture
+     - ``mrc_capture``, ``mrc_rx_ddr``, ``mrc_async_fifo``, ``mrc_packer``
+     - rx_clk, core_clk
+     - 2,500
+   * - Record store
+     - ``mrc_record_store``, ``mrc_record_bank``, ``mrc_record_reader``,
+       ``mrc_decision_store``
+     - core_clk
+     - 5,000
+   * - Aligner
+     - ``mrc_aligner``
+     - core_clk
+     - 3,000
+   * - Equalizer
+     - ``mrc_equalizer``
+     - core_clk
+     - 22,000
+   * - Adaptation
+     - ``mrc_adapt``
+     - core_clk
+     - 6,000
+   * - Re-detector
+     - ``mrc_viterbi``
+     - core_clk
+     - 7,000
+   * - Registers
+     - ``mrc_regs``
+     - hclk
+     - 1,500
+   * - Control and output
+     - ``mrc_sequencer``, ``mrc_output``
+     - core_clk
+     - 2,000
+   * - Hold and shift repair
+     - buffers and delay cells added by the flow
+     -
+     - 1,000
+
+Special cells sit behind wrappers: ``mrc_sram_256x128`` and
+``mrc_sram_256x64`` (the kit's ``fakeram_256x128`` and ``fakeram_256x64``),
+``mrc_clock_gate``, ``mrc_clock_mux``, ``mrc_sync`` and ``mrc_reset_sync``.
+The package ``mrc_pkg`` holds ``TAPS``, the taps per record, and the other
+sizes below.
+
+Arithmetic
+----------
+
+All arithmetic is two's complement. ``sat_w(v)`` clamps v to the w-bit signed
+range. ``>>>`` is an arithmetic right shift, which rounds toward minus
+infinity.
+
+Samples
+~~~~~~~
+
+The ADC code c is 6 bits, 0 to 63. Records store the code. The sample used in
+all arithmetic is x = c - 32, from -32 to 31. A sample outside a record reads
+as x = 0.
+
+Alignment
+~~~~~~~~~
+
+The window starts at sample ``ALIGN.START`` and holds ``2 * ALIGN.PAIRS``
+samples. For r = 0 and r = 2 and every offset d from -8 to +8::
+
+    SAD_r(d) = sum over k in window of | x_r[k + d] - x_1[k] |
+
+The offset ``d_r`` is the d with the least SAD. Ties go to the smaller |d|,
+then to the negative d. ``d_1`` is 0. The aligned record is
+``x'_r[k] = x_r[k + d_r]``, where an index outside ``0 .. LEN_r - 1`` reads as
+0.
+
+Equalizer
+~~~~~~~~~
+
+Each of the 3 x ``TAPS`` coefficients is a 16-bit signed accumulator
+``A[r][j]``. The multipliers use its top 10 bits, ``w[r][j] = A[r][j] >>> 6``,
+so 64 is unity gain. With ``C = TAPS / 2``::
+
+    s[k] = sum over r, j of w[r][j] * x'_r[k + j - C]     (j = 0 .. TAPS-1)
+    y[k] = sat_8((s[k] + 32) >>> 6)
+
+For ``TAPS = 8`` the window of y[k] is x'[k-4] to x'[k+3].
+
+Target and reference
+~~~~~~~~~~~~~~~~~~~~
+
+The target has four 8-bit signed taps g0 to g3. Bit decisions b are 0 or 1,
+and a = 2b - 1. The expected value of a 4-bit history is::
+
+    E(b_k, b_k-1, b_k-2, b_k-3) = g0*a_k + g1*a_k-1 + g2*a_k-2 + g3*a_k-3
+
+The reference for sample k in pass p (p >= 2) is E of the previous pass's
+decisions at k, k-1, k-2 and k-3. A decision before sample 0 is b = 0.
+E is held as 11-bit signed.
+
+Adaptation
+~~~~~~~~~~
+
+Pass 1 does not adapt. From pass 2 on, each data pair n (samples k0 = 2n and
+k1 = 2n + 1) gives an update of every coefficient::
+
+    e[k]    = y[k] - ref[k]                       (12-bit signed)
+    sgn(e)  = +1, 0 or -1
+    u[r][j] = -( sgn(e[k0]) * x'_r[k0 + j - C] + sgn(e[k1]) * x'_r[k1 + j - C] )
+    D[r][j] = sign(u) * ((|u| + h) >> STEP),  h = 2^(STEP-1) for STEP > 0, else 0
+    A[r][j] = sat_16(A[r][j] + D[r][j])
+
+The shift rounds the magnitude to nearest, half away from zero, and then
+applies the sign. A plain arithmetic shift would round every negative update
+down, and with balanced error signs near convergence it would pull every
+coefficient negative by about 0.44 of an update step per sample.
+
+The update of pair n is first used by pair n + 5 (``LOOP_DELAY = 5``). So pair
+n of a pass is equalized with the accumulators as they stand after the
+updates of pairs 0 to n - 5 of that pass, and after every update of the
+earlier passes. At full rate that is 5 core cycles, inside the 6-cycle limit.
+A stall freezes the whole datapath, so the lag in pairs is the same at any
+``dec_ready`` pattern, and the output never depends on it.
+
+Viterbi detector
+~~~~~~~~~~~~~~~~
+
+The detector has 8 states, s = 4*b_k-1 + 2*b_k-2 + b_k-3, and takes one pair
+per step (radix 4). A step for pair n goes from state s = (b_2n-1, b_2n-2,
+b_2n-3) to s' = (b_2n+1, b_2n, b_2n-1). Each of the 32 transitions has the
+branch metric::
+
+    bm(y, E)  = (min(|y - E|, 31))^2 >> 2                                (0 .. 240)
+    BM        = bm(y[2n], E(b_2n, b_2n-1, b_2n-2, b_2n-3))
+              + bm(y[2n+1], E(b_2n+1, b_2n, b_2n-1, b_2n-2))
+
+Path metrics are 12 bits and wrap. Every state starts a pass at 0. The 4
+predecessors of s' are ``4*b_2n-1 + c`` for candidate c = 0 to 3, and the
+candidate metric is ``(PM + BM) mod 4096``. P is less than Q when bit 11 of
+``(P - Q) mod 4096`` is 1. The new metric is that of the least candidate, and
+of equal candidates the one with the lowest c wins. The spread of the metrics
+stays below 1,440, so the wrapped compare is exact.
+
+Each state keeps a survivor of the last 17 decision pairs (34 samples) by
+register exchange. After step m the oldest pair of state 0's survivor is the
+decision pair of step m - 16.
+
+After the last data pair, the pass runs 16 flush steps. In a flush step every
+branch metric is 0, so the step only moves survivors and path metrics, and it
+neither adapts nor produces a beat. With equal branch metrics the data cannot
+be outvoted by samples that do not exist. After two flush steps state 0 holds
+the survivor of the best end state.
+
+Decisions go to the decoder with their samples, and into the decision store
+for the next pass: bit k of the store is b_k.
+
+Passes and beats
+----------------
+
+A pass processes ``N = LEN_1`` samples, the center record's length (always
+even), as N/2 pairs. Each pass reads the three aligned records from sample
+-C on. A few lead steps fill the equalizer's windows, then N/2 data steps
+follow, then 16 flush steps. Beat n of a pass carries::
+
+    dec_sample[7:0]  = y[2n]       dec_decision[0] = b_2n
+    dec_sample[15:8] = y[2n+1]     dec_decision[1] = b_2n+1
+    dec_first        = (n == 0)    dec_last        = (n == N/2 - 1)
+
+Each pass writes its decisions into the decision store, in place. The pass
+count is ``CONFIG.PASSES + 1`` (1 to 8). The coefficients carry from pass to
+pass, and at DONE they are copied into the coefficient registers.
+
+Throughput
+~~~~~~~~~~
+
+A pass issues one pair per core cycle. The sequencer issues pair n only while
+an entry of the 32-entry output FIFO is free, and reserves that entry at
+issue, so the equalized samples wait there for their decisions. Issue to
+decision takes about 28 cycles, so with ``dec_ready`` held high the datapath
+never stalls. A 36,000-sample pass takes 18,000 cycles and about 50 more for
+fill and flush. The limit is 18,500 cycles from the first issue to the
+transfer with ``dec_last``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - organization
+   * - record r
+     - 7 x ``fakeram_256x128``
+     - word w holds samples 21w to 21w + 20, sample 21w + i in bits 6i + 5 to
+       6i, bits 127 and 126 zero. Macro w / 256, address w mod 256. 37,632
+       samples
+   * - decisions
+     - 3 x ``fakeram_256x64``
+     - b_k is bit k mod 64 of word k / 64, macro (k / 64) / 256, address
+       (k / 64) mod 256. 563 words for 36,000 samples
+
+Every macro is single port. A capture writes one word every 8.4 core cycles
+into one record. A pass reads each record at one word per 10.5 cycles. The
+decision store is updated in place: reads for the reference run ahead of the
+writes, which follow behind the detector's latency, and the two take turns on
+a macro. The kit's behavioural model of these macros ORs a write into the old
+word, so the testbench and the sign-off simulations use our own model of each
+macro (``tb/fakeram_256x128.v`` and ``tb/fakeram_256x64.v``).
+
+Capture
+-------
+
+``rx_data`` and ``rx_frame`` are double data rate, center aligned to
+``rx_clk``. Each edge carries two samples, ``rx_data[5:0]`` the earlier and
+``rx_data[11:6]`` the later, and one frame bit. The rising edge carries
+samples 4m and 4m + 1, and the falling edge 4m + 2 and 4m + 3.
+
+A capture is armed by command. The record starts with the first edge whose
+frame bit is 1 after an edge whose frame bit was 0, both after arming, so a
+capture armed while ``rx_frame`` is high waits for the next frame. It holds
+the samples of every edge from there whose frame bit is 1, and ends at the
+first edge whose frame bit is 0. It also ends when 37,632 samples are stored,
+which sets the record's OVERRUN bit, and the rest of that frame is dropped.
+The length ``LEN_r`` is the number of samples stored. A record holds whole
+edges, so the length is even.
+
+The rx side writes one 26-bit entry per ``rx_clk`` cycle into an 8-entry
+asynchronous FIFO: the rising edge's 12 data bits and frame bit, then the
+falling edge's. The core side reads the FIFO under a synchronized Gray write
+pointer and packs 21 samples into each record word. Every arm and every reset
+of either side runs a flush handshake before the next capture: the core asks,
+the rx side clears its write pointer and acknowledges, and the core clears its
+read pointer. No entry from before survives into a record.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - sinks
+   * - ``core_clk``
+     - 1.0 ns
+     - SoC clock unit, scan mux, root gate at the die center
+     - all core registers and all 24 macros
+   * - ``rx_clk``
+     - 1.6 ns (fastest zone)
+     - front end, forwarded with the data, scan mux, root gate at the west
+       edge
+     - capture flops and the FIFO write side
+   * - ``hclk``
+     - 4.0 ns
+     - AHB fabric, scan mux
+     - register file
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - every register, in shift mode
+
+The four clocks are asynchronous to each other. The core and rx root gates are
+opened by small always-on controllers on the ungated clock, between the mux
+and the gate.
+
+- The core gate opens for a pending command, a synchronized rx reset, a busy
+  engine or the core's own reset. It closes 16 cycles after the engine is
+  idle: sequencer done, nothing in flight, output FIFO empty with
+  ``dec_valid`` low, decision write-back done, and every handshake (request,
+  acknowledge, done, flush) back at rest.
+- The rx gate opens while a capture is armed, while a flush is requested and
+  while either domain is in reset, and it stays open until the rx side
+  reports idle.
+
+Inside the core domain, every datapath unit from the record readers to the
+survivors moves on one registered advance enable, replicated per unit and
+applied through clock gates. The enable of each of those gates is also forced
+on during a core reset and during an abort, so that every gated register gets
+a clock edge while its clear is asserted.
+
+Crossings
+~~~~~~~~~
+
+- rx to core: the capture FIFO. Gray pointers cross through ``mrc_sync``, and
+  the data is read under the synchronized pointer.
+- hclk to core and back: each command is a four-phase request and acknowledge.
+  The core copies the whole configuration into its own registers when it
+  accepts a command. The AHB side is busy from the command write itself and
+  refuses configuration writes until done. Status, lengths, offsets and the
+  adapted coefficients are copied into hclk registers under a synchronized
+  done event, while the core holds them still.
+- core to rx: the capture arm, the flush request and the rx gate enable.
+
+Resets
+------
+
+Registers reset synchronously, because the kit's scan flops have no
+asynchronous reset. ``core_rst_n`` and ``rx_rst_n`` pass through
+``mrc_reset_sync`` (asynchronous assert, two-stage release). Its output then
+passes two plain flops on the ungated clock before it reaches any register or
+gate enable, so that every register of the domain enters reset on one clock
+edge. ``hresetn`` is synchronous to ``hclk`` in both directions, as the AHB
+convention requires, and is used as it comes.
+
+A reset of one domain alone does the following.
+
+- ``core_rst_n``: the core domain resets, ``dec_valid`` goes low and the
+  datapath, including any pairs held by a decoder stall, is cleared. The core
+  reset is sticky: STATUS.CORE_READY stays 0 after the release until the AHB
+  side has seen it, so a pulse shorter than an ``hclk`` period is not missed.
+  The AHB side then drops an outstanding command and sets STATUS.ABORTED.
+  After its reset the core accepts a request only once it has seen the request
+  low, so an aborted command never runs. A command written while CORE_READY is
+  0 is refused.
+- ``rx_rst_n``: the rx domain resets. Both FIFO sides are flushed, and a
+  capture in progress ends with its CAPTURE_ERR bit set and the length
+  stored so far. A pass is not affected.
+- ``hresetn``: the registers return to their defaults. The core sees the reset
+  through a synchronizer and aborts to idle: the sequencer stops issuing, the
+  datapath is cleared, a beat already offered on the decoder link stays until
+  it transfers, and no further beat is sent.
+
+Modes
+-----
+
+``func``: ``test_mode`` and ``scan_en`` at 0, with ``core_clk``, ``rx_clk`` and
+``hclk`` running. ``shift``: ``test_mode`` and ``scan_en`` at 1, with only
+``scan_clk``. Each scan mux selects ``scan_clk`` when ``test_mode`` is 1, and
+each root gate is forced open by ``test_mode`` on its test enable. There are
+16 scan chains, stitched by the flow.
