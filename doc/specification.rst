@@ -176,8 +176,9 @@ Path metrics are 12 bits and wrap. Every state starts a pass at 0. The 4
 predecessors of s' are ``4*b_2n-1 + c`` for candidate c = 0 to 3, and the
 candidate metric is ``(PM + BM) mod 4096``. P is less than Q when bit 11 of
 ``(P - Q) mod 4096`` is 1. The new metric is that of the least candidate, and
-of equal candidates the one with the lowest c wins. The spread of the metrics
-stays below 1,440, so the wrapped compare is exact.
+of equal candidates the one with the lowest c wins. Path metrics differ by at
+most 960 and compared candidates by at most 1,440, which is below 2,048, so
+the wrapped compare is exact.
 
 Each state keeps a survivor of the last 17 decision pairs (34 samples) by
 register exchange. After step m the oldest pair of state 0's survivor is the

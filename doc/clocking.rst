@@ -1,0 +1,228 @@
+Clock plan
+==========
+
+The block has four clocks, asynchronous to each other. Each enters through a
+scan mux (``mrc_clock_mux``, an ``AO22x2`` that passes ``scan_clk`` while
+``test_mode`` is 1). ``core_clk`` and ``rx_clk`` then pass a root gate
+(``mrc_clock_gate``, an ``ICGx2`` with ``test_mode`` on its test enable), so
+that both trees stop while the drive is idle. ``hclk`` has no gate, because the
+AHB port must stay alive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - root
+     - position
+     - sinks
+   * - ``core_clk``
+     - 1.0 ns
+     - mux, root gate
+     - die center
+     - every core register and all 24 macros
+   * - ``rx_clk``
+     - 1.6 ns
+     - mux, root gate
+     - west edge, beside the pin
+     - capture flops and the FIFO write side, about 250 flops
+   * - ``hclk``
+     - 4.0 ns
+     - mux
+     - left to the placer
+     - register file
+   * - ``scan_clk``
+     - 10 ns
+     - the three muxes
+     - pin at the south center
+     - every register, in shift only
+
+Root gates and always-on controllers
+------------------------------------
+
+Each root gate is opened by a small controller on the ungated clock, between
+the mux and the gate. The conditions that open and close each gate are given
+in the specification, Clocks. The core controller holds the reset synchronizer
+and its two flops, the synchronizers from the AHB and receive sides, the
+16-cycle idle counter and the gate enable flop, about 20 flops in all. The gate
+enable is taken from the first of the two reset flops, one cycle ahead, so the
+gate is already open on the edge at which the domain enters reset. The receive
+controller is built the same way with fewer flops, beside the receive root
+gate.
+
+The core always-on flops are clocked ahead of the root gate, so on a plain
+branch they would lead the gated flops by the gate and the whole tree, far
+beyond the skew limit (the design review, R4). They hang on their own branch,
+built from the tree's buffer types, whose delay matches the mean insertion of
+the gated tree, the root gate's delay included. Their clock pins count in the
+skew report like every other sink.
+
+Core clock insertion and skew
+-----------------------------
+
+The limit is 350 ps of insertion at SS, root gates included, and 80 ps of skew
+at SS and FF over every sink, the 24 macro clock pins and the always-on flops
+included. The tree runs from the ``core_clk`` pin at the south center to the
+root gate at the die center (111 um), then to the farthest core corner
+(175 + 109 = 284 um), about 395 um in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget at SS (ps)
+     - basis
+   * - pin, scan mux and root gate
+     - 70
+     - planned
+   * - trunk, about 395 um on M6 and M7
+     - 170
+     - planned
+   * - last levels to the sinks
+     - 40
+     - planned
+   * - margin for branching and derate
+     - 70
+     - planned
+   * - total
+     - 350
+     - limit
+
+On M6, 100 um of wire is about 1.2 kOhm and 18 fF by the kit's layer values,
+so a 100 um segment adds only about 10 ps of wire delay and the repeaters set
+the trunk's delay. Four or five SLVT repeater stages (``BUFx12``, ``BUFx8``) of
+35 to 40 ps each make the 170 ps. An LVT tree on M5 was estimated at
+360 to 415 ps in all (the design review, R5).
+
+- The trunk and the first split levels are placed by script on M6 and M7, and
+  the tree builder does the rest.
+- Clock buffers may be SLVT. They are a few hundred cells against the 28%
+  allowance.
+- The tree builder aims at 60 ps of skew. The other 20 ps are left for the
+  macro clock pins, which are hung on copies of their nearest leaf drivers
+  after the tree is built, and for the always-on branch.
+- A trial tree is built at the first floorplan, before the outline is frozen.
+
+Advance enable gates
+--------------------
+
+The datapath from the record readers to the survivors moves on one advance
+enable. The sequencer registers it and keeps one copy for each unit (equalizer,
+adaptation, detector, reader pops, decision pop), and each unit applies its
+copy through its own ``mrc_clock_gate``. A stall therefore freezes every stage
+together (the design review, R2).
+
+- The gate enable is the advance copy or the datapath clear, so every gated
+  register gets an edge while its clear is asserted. The adaptation's gate also
+  opens for the coefficient load.
+- The test enable of these gates is ``scan_en``, so they pass the clock during
+  shift and follow their enables during capture.
+- The enable is checked at the gate's latch against the gate's own clock pin,
+  which is earlier than the launching copy flop by the levels below the gate.
+  Each copy flop is placed beside its gate to leave that path short.
+- A unit gate adds an ``ICGx2`` delay (about 20 to 45 ps at SS in the kit's
+  tables) to the insertion of the registers behind it. The budget above has no
+  line for it, so it is taken from the 70 ps margin.
+
+Receive clock and lanes
+-----------------------
+
+``rx_clk`` passes the pin, the mux and the root gate at the west edge, then a
+short balanced tree. Each lane (12 data bits and the frame bit) gets a delay
+from its pin built from the same cell types as the clock path, so that data and
+clock track across corners. A lane feeds its rising-edge and falling-edge
+capture flops (``rise_capture``, ``fall_capture``), which sit side by side. The
+constraints time the lanes against the clock at its pin, so every check covers
+the whole clock path.
+
+At the pins a lane is valid from 250 ps before to 250 ps after each edge. The
+target is data arrival minus clock arrival at the capture flops within
++-50 ps at SS and FF, and lanes within 40 ps of each other. The window leaves
+this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - setup side (ps)
+     - hold side (ps)
+   * - half of the valid window at the pins
+     - 250
+     - 250
+   * - data minus clock at its limit
+     - -50
+     - -50
+   * - clock uncertainty
+     - -40
+     - -10
+   * - scan flop setup or hold at SS, slews up to 40 ps (kit)
+     - -33
+     - -23
+   * - left for variation on the matched paths
+     - 127
+     - 167
+
+With 5% variation on both the clock path and the matched data path, each of
+delay D, the check loses about 0.1 D. The window therefore holds for paths up
+to about 1.2 ns, far longer than the receive clock path. It is the +-50 ps
+target and the 40 ps lane spread that bind, and they are met by matching, not
+by slack.
+
+- The 13 lane delays are alike in cells and are placed in one column at the
+  west pins, with equal wire lengths from pin to delay and from delay to flop.
+- The mux and the gate have different rise and fall delays, so the figure is
+  taken for each edge. The falling edge captures in ``SDFL`` flops.
+
+Scan clocking
+-------------
+
+In shift, ``test_mode`` makes all three muxes pass ``scan_clk`` and forces both
+root gates open, and ``scan_en`` opens the unit gates. Every register then runs
+on ``scan_clk`` through its own domain's tree. The three trees are not balanced
+to each other, so a lockup latch is placed at every change of domain or edge
+along a chain.
+
+- There are 16 chains of about 600 flops, stitched by location after the first
+  global placement, with both ends near the scan pins at the south center.
+- Within a chain, falling-edge flops come ahead of rising-edge flops in each
+  domain, and the core domain comes last.
+- No chain ends on the first stage of a synchronizer.
+- The reset synchronizers' flops have an asynchronous reset and stay out of the
+  chains. In test mode the reset pins drive their domains directly.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - constraints
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``rx_clk``, ``hclk``
+     - ``constraints/mrc_func.sdc``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` at 10 ns
+     - ``constraints/mrc_shift.sdc``
+   * - flow only
+     - free
+     - free
+     - all four, ``scan_clk`` at 8 ns
+     - ``constraints/mrc_flow.sdc``
+
+With ``test_mode`` held at 1 the timer passes no edge through a root gate, so
+a flow run in mode shift would see no shift path behind the gates and repair
+no hold there (the design review, R9). The flow therefore times and repairs
+with both controls free. Its ``scan_clk`` period of 8 ns is a multiple of all
+three functional periods, so that a register seen by both clocks is timed no
+tighter than in function. Sign-off holds each mode by case analysis.
+
+Every crossing between the functional clocks is bounded at 1.0 ns with the
+clock latency ignored and has no hold check. There are no clock groups.

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed by reading only, before design work, against the
+requirements. Each finding below came with a worked failing case. The plan was
+fixed for each, and each is covered by the named testbench run (``+test=NAME``),
+model test or flow report. A second reading of the plan later added S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The capture FIFO resets synchronously, but its write side has no clock
+       while the rx gate is shut. A core reset while idle clears only the read
+       pointer, so up to 8 stale entries head the next record. An rx reset
+       while the core gate is shut is the mirror case, and a capture that ends
+       with ``rx_frame`` still high can leave entries behind.
+     - high
+     - Every arm and every reset runs a flush handshake. The rx gate opens for
+       a flush request or either domain's reset, and the core gate opens for a
+       synchronized rx reset.
+     - ``core_reset`` (reset while idle, then a capture), ``rx_reset`` (reset
+       while idle, then a capture), ``sectors`` (overlong frame, then a
+       capture), each against the model
+   * - R2
+     - Decoder backpressure inserts bubbles, so a pair after a stall would use
+       up to 4 more coefficient updates than at full rate, and the output would
+       depend on ``dec_ready`` timing.
+     - high
+     - One registered, replicated advance enable moves the whole datapath
+       through clock gates. The update of pair n is first used by pair n + 5
+       in every stall pattern.
+     - ``backpressure`` (random ``dec_ready`` over passes 2 to 4, bit-exact).
+       ``LOOP_DELAY`` is a named constant in the RTL and the model
+   * - R3
+     - With an output FIFO shorter than the issue-to-decision round trip the
+       first beat never forms and a pass deadlocks (22 entries or fewer here,
+       since a stall freezes every stage), and with 24 a pass takes about
+       21,000 cycles. The
+       last 16 pairs' decisions stay in the survivors, so ``dec_last`` never
+       comes and the last decision word is never written.
+     - high
+     - 32-entry FIFO with the entry reserved at issue. Each pass ends with 16
+       flush steps.
+     - ``workload`` (``FIGURE pass_cycles`` at or under 18,500, ``dec_last``
+       on every pass). Later passes depend on the last decision word, so the
+       bit-exact match covers its write-back
+   * - R4
+     - The always-on flops sit before the root gate, about 150 ps ahead of
+       the gated flops, which gives 135 to 244 ps of skew and hold misses
+       between them.
+     - high
+     - The always-on flops hang on a branch delay-matched to the gated tree's
+       mean insertion, built from the tree's own buffer types.
+     - Own clock report: core_clk skew at SS and FF over every sink, SRAM
+       clock pins and always-on flops included
+   * - R5
+     - core_clk insertion to the far sinks was estimated at 360 to 415 ps at
+       SS with an LVT tree on M5, against 350 ps.
+     - high
+     - Segment budget (root 70, trunk 170, last levels 40, margin 70 ps),
+       trunk and first splits placed by script on M6 and M7, SLVT clock
+       buffers allowed, no registers at the far ends of the outer channels,
+       and a trial tree at the first floorplan.
+     - Own clock report: insertion at SS from the core_clk pin to every sink,
+       from the trial tree on
+   * - R6
+     - Configuration could change under a running core: two writes just after
+       START are accepted before busy crosses back, and ``hresetn`` in
+       mid-pass resets the configuration before the core sees it.
+     - medium
+     - The core copies all configuration when it accepts a command. The AHB
+       side is busy from the command write itself.
+     - ``config`` (writes in the two cycles after the command: refused, run
+       unchanged), ``hreset`` (``hresetn`` in mid-pass)
+   * - R7
+     - A ``core_rst_n`` pulse of 2 to 3 ns can be missed by the hclk
+       synchronizer, leaving the AHB side busy for ever or running a command
+       that firmware was told was aborted.
+     - medium
+     - The core reset is sticky until the AHB side acknowledges it. After
+       reset the core takes a request only after seeing it low.
+     - ``core_reset`` (a pulse shorter than an hclk period during a command
+       and during a pass)
+   * - R8
+     - The core gate closed 16 cycles after the sequencer went idle while
+       pairs, ``dec_last`` and the last decision write were still in flight,
+       or with a beat offered and ``dec_ready`` low.
+     - medium
+     - Idle means sequencer done, nothing in flight, output FIFO empty with
+       ``dec_valid`` low, write-back done and every handshake at rest. Only
+       then does the 16-cycle count start.
+     - ``stall_end`` (``dec_ready`` low across the end of the last pass, and
+       an ``hresetn`` abort with a beat offered and ``dec_ready`` low for more
+       than 16 cycles)
+   * - R9
+     - With ``test_mode`` held at 1 on the root gates' test enable, the timer
+       passes no edge through them, so the flow would repair no shift-mode
+       hold behind the gates.
+     - medium
+     - The flow times and repairs with one SDC that leaves ``test_mode`` and
+       ``scan_en`` free. The sign-off modes hold them by case analysis.
+     - Flow report after the tree showing shift paths behind both gates.
+       Sign-off hold in mode ``shift`` at FF
+   * - R10
+     - The 3,078 driven macro inputs need 33 to 83 ps of hold padding at FF.
+       Padding per pin could add about 15,000 cells.
+     - medium
+     - One register per bank drives each macro bus, repair may use the HB
+       delay cells, the unit table carries a repair line, and ``TAPS`` is set
+       from the first placed count.
+     - Runs record of placed cells after hold repair against the 50,000 plan.
+       Sign-off hold at FF
+   * - S1
+     - A core reset or an ``hresetn`` abort during a decoder stall: the
+       advance gates are shut, so the synchronously reset pipeline registers
+       get no edge and keep up to 28 valid pairs, which leak into the next
+       pass.
+     - high
+     - Every advance gate's enable is forced on by the clear (core reset or
+       abort), which lasts at least two cycles.
+     - ``core_reset`` and ``hreset`` (each during a stall, then a bit-exact
+       run)
+   * - S2
+     - Flush pairs read as zero samples and so update path metrics. On
+       noise-free data ending in +1, +1, +1 with target (1, 2, 2, 1) a wrong
+       last bit costs 8 against 16 for the true path, and wins.
+     - high
+     - Every branch metric is 0 in a flush step, so flush steps only move
+       survivors.
+     - Model test of a noise-free sector's decisions against the written bits.
+       ``noiseless`` (the same in the testbench)
+   * - S3
+     - ``mrc_reset_sync`` passes its asynchronous assertion straight to the
+       data inputs of thousands of synchronously reset flops, so one clock
+       edge can catch some in reset and others not, and the decoder can take
+       a false beat.
+     - medium
+     - The synchronizer's output passes two plain flops on the ungated clock
+       before it reaches any register or gate enable. ``hresetn`` is
+       synchronous to ``hclk`` in both directions and needs no such stage.
+     - ``core_reset`` (assertion at arbitrary phases during a pass, with every
+       beat checked against the model)
+   * - S4
+     - The LMS step as an arithmetic right shift rounds every negative update
+       down. Near convergence this biases each coefficient by about -0.44 of
+       a step per sample, and the model and RTL agree on the bias.
+     - medium
+     - The shift rounds the magnitude to nearest and then applies the sign.
+     - Model test of convergence against a floating-point sign-error LMS,
+       with the drift of a plain shift shown for comparison
