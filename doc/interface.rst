@@ -167,9 +167,10 @@ AHB-Lite
 Only single 32-bit transfers are supported (``hsize`` = 2). ``hburst`` and
 ``hprot`` are ignored, and a burst is taken as a series of single transfers.
 A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1. An
-OKAY transfer has no wait state. An ERROR response takes two cycles, the
-first with ``hreadyout`` 0, as the protocol requires, and the write is
-dropped. The following give ERROR:
+OKAY transfer has no wait state. The exception is a write to CMD, which takes
+one wait state before its response, OKAY or ERROR. An ERROR response takes
+two cycles, the first with ``hreadyout`` 0, as the protocol requires, and the
+write is dropped. The following give ERROR:
 
 - ``hsize`` other than 2, or an address that is not word aligned
 - an address not in the map below, read or write

@@ -160,9 +160,17 @@ module mrc
   logic [COEF_BITS-1:0]  coef_init;
   logic [RECORDS*16-1:0] config_length;
   logic                  reset_ack;
+  logic                  host_reset_hclk;
   logic                  request_core;
   logic                  reset_ack_core;
   logic                  host_reset_core;
+
+  // The AHB reset is registered on hclk before it crosses, because the pin arrives late in the cycle and
+  // would leave no time for the crossing bound. The flop needs no reset, since its input already is the
+  // reset level, which it shows after one hclk edge.
+  always_ff @(posedge host_clk) begin
+    host_reset_hclk <= ~hresetn;
+  end
 
   // The synchronizers toward the core run on the ungated clock and have no reset, so they always show the
   // present level of the other side, also right after a reset of either side.
@@ -171,7 +179,7 @@ module mrc
   ) u_host_to_core_sync (
     .clk (core_free_clk),
     .rst (1'b0),
-    .d   ({command_request, reset_ack, ~hresetn}),
+    .d   ({command_request, reset_ack, host_reset_hclk}),
     .q   ({request_core, reset_ack_core, host_reset_core})
   );
 

@@ -137,9 +137,13 @@ module mrc_adapt
   // UPDATE DELTAS
 
   // The step size is static over a run, so a local copy can drive the wide fanout into the rounding
-  // logic from a register beside it.
+  // logic from a register beside it. It is cleared with the pipeline, because the deltas formed on the
+  // first coefficient load edge after reset would otherwise come from a copy that was never loaded.
   always_ff @(posedge gclk)
-    shift <= step_shift;
+    if (clear)
+      shift <= 3'd0;
+    else
+      shift <= step_shift;
 
   always_ff @(posedge gclk) begin
     for (int r = 0; r < RECORDS; r++)

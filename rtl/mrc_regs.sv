@@ -71,6 +71,8 @@ module mrc_regs
   logic [15:0]      coef [COEFS];   // driven by the gated registers below
   logic             command_waiting;
   logic             core_ready;
+  logic             response_ready;  // hreadyout
+  logic             response_error;  // hresp
 
   // ADDRESS PHASE
 
@@ -116,7 +118,6 @@ module mrc_regs
 
   logic       data_phase;
   logic       data_write;
-  logic       data_error;
   logic       data_cmd;
   logic       data_status;
   logic       data_irq_enable;
@@ -126,13 +127,11 @@ module mrc_regs
   logic       data_coef;
   logic [9:0] data_word;
   logic [4:0] data_coef_index;
-  logic       error_second;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       data_phase <= 1'b0;
       data_write <= 1'b0;
-      data_error <= 1'b0;
       data_cmd <= 1'b0;
       data_status <= 1'b0;
       data_irq_enable <= 1'b0;
@@ -143,7 +142,6 @@ module mrc_regs
     end else if (hreadyout) begin
       data_phase <= take;
       data_write <= take & hwrite;
-      data_error <= take & early_error;
       data_cmd <= take & sel_cmd;
       data_status <= take & sel_status;
       data_irq_enable <= take & sel_irq_enable;
@@ -162,16 +160,15 @@ module mrc_regs
   end
 
   // COMMAND CHECK
-  // The refusal depends on hwdata, so it reaches hresp within the data phase.
+  // The refusal depends on hwdata, so a CMD write is checked in a wait state and its response follows
+  // from a flop one cycle later.
 
   logic core_lost;
   logic op_valid;
   logic record_valid;
   logic run_empty;
   logic refuse;
-  logic config_blocked;
-  logic error_first;
-  logic write_ok;
+  logic command_check;
   logic command_accept;
   logic command_refused;
 
@@ -179,22 +176,41 @@ module mrc_regs
   assign record_valid = (hwdata[1:0] != OP_CAPTURE) | (hwdata[5:4] != 2'd3);
   assign run_empty = (hwdata[1:0] == OP_RUN) & (length[1] == 16'd0);
   assign refuse = busy | ~core_ready | core_lost | ~op_valid | ~record_valid | run_empty;
-  assign config_blocked = busy & data_write & (data_config | data_align | data_target | data_coef);
-  assign error_first = data_phase & ~error_second & (data_error | config_blocked | (data_write & data_cmd & refuse));
-  assign write_ok = data_phase & data_write & ~error_second & ~error_first;
-  assign command_accept = write_ok & data_cmd;
-  assign command_refused = data_phase & ~error_second & data_write & data_cmd & ~data_error & refuse;
+  assign command_check = data_phase & data_write & data_cmd & ~response_ready & ~response_error;
+  assign command_accept = command_check & ~refuse;
+  assign command_refused = command_check & refuse;
+
+  // RESPONSE
+  // hreadyout and hresp are flops, so that no input reaches them in the same cycle. The response of a
+  // transfer's first data-phase cycle is set when its address phase is taken, with busy as it will stand then.
+
+  logic busy_next;
+  logic config_select;
+  logic address_error;
+  logic write_ok;
+
+  assign config_select = sel_config | sel_align | sel_target | sel_coef;
+  assign address_error = early_error | (hwrite & config_select & busy_next);
+  assign write_ok = data_phase & data_write & response_ready & ~response_error;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      error_second <= 1'b0;
+      response_ready <= 1'b1;
+      response_error <= 1'b0;
+    end else if (command_check) begin
+      response_ready <= ~refuse;
+      response_error <= refuse;
+    end else if (~response_ready) begin
+      response_ready <= 1'b1;
+      response_error <= 1'b1;
     end else begin
-      error_second <= error_first;
+      response_ready <= ~(take & (address_error | (hwrite & sel_cmd)));
+      response_error <= take & address_error;
     end
   end
 
-  assign hreadyout = ~error_first | ~hresetn;
-  assign hresp = (error_first | error_second) & hresetn;
+  assign hreadyout = response_ready;
+  assign hresp = response_error;
 
   // HANDSHAKE
   // A new request waits for the previous done to fall, so one done is never taken twice.
@@ -204,32 +220,31 @@ module mrc_regs
   assign core_lost = ~core_ok_sync | core_in_reset;
   assign done_event = command_request & done_sync & ~core_lost;
 
+  assign busy_next = ~core_lost & (command_accept | (busy & ~done_event));
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       command_waiting <= 1'b0;
       command_request <= 1'b0;
       busy <= 1'b0;
-    end else if (core_lost) begin
-      command_waiting <= 1'b0;
-      command_request <= 1'b0;
-      busy <= 1'b0;
     end else begin
-      if (command_accept) begin
-        command_waiting <= 1'b1;
-      end else if (command_waiting & ~done_sync) begin
+      busy <= busy_next;
+
+      if (core_lost) begin
         command_waiting <= 1'b0;
-      end
-
-      if (command_waiting & ~done_sync) begin
-        command_request <= 1'b1;
-      end else if (done_event) begin
         command_request <= 1'b0;
-      end
+      end else begin
+        if (command_accept) begin
+          command_waiting <= 1'b1;
+        end else if (command_waiting & ~done_sync) begin
+          command_waiting <= 1'b0;
+        end
 
-      if (command_accept) begin
-        busy <= 1'b1;
-      end else if (done_event) begin
-        busy <= 1'b0;
+        if (command_waiting & ~done_sync) begin
+          command_request <= 1'b1;
+        end else if (done_event) begin
+          command_request <= 1'b0;
+        end
       end
     end
   end
