@@ -20,5 +20,9 @@ run_synthesis  = SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) THREADS=$(TOOL_THREADS) $(SYNTH_
 # script and gives a nonzero status on a Tcl error.
 run_layout     = $(LAYOUT_TOOL) -exit $(1)
 
+# EQUIVALENCE
+# Kept apart, so that a change to the check does not redo synthesis.
+include tools/equiv.mk
+
 # VERSIONS
 tool_versions  = for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do $$tool --version; done
