@@ -387,7 +387,15 @@ module mrc_regs
   logic [31:0] read_value;
   logic [15:0] coef_value;
 
-  assign coef_value = coef[data_coef_index];
+  // Indices past the last coefficient read 0 rather than an unknown.
+  always_comb begin
+    coef_value = '0;
+    for (int i = 0; i < COEFS; i++) begin
+      if (data_coef_index == 5'(i)) begin
+        coef_value = coef[i];
+      end
+    end
+  end
 
   always_comb begin
     read_value = 32'd0;
