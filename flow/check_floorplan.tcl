@@ -1,0 +1,328 @@
+source [file join [file dirname [info script]] lib.tcl]
+
+set stage $::env(CHECK_STAGE)
+read_db $build/$stage.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {rule faults text} {
+  global failures
+  if {[llength $faults] > 0} {
+    incr failures
+    puts "floorplan $rule: FAIL: [llength $faults] faults: [join [lrange $faults 0 9] {; }]"
+  } else {
+    puts "floorplan $rule: pass: $text"
+  }
+}
+
+proc microns {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set die_mid_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
+
+# OUTLINE
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set ratio [expr {$core_width / $core_height}]
+set faults {}
+if {abs($ratio - $aspect) > 0.02} {
+  lappend faults [format "core %.1f x %.1f um is %.3f:1, not %.2f:1" $core_width $core_height $ratio $aspect]
+}
+verdict outline $faults [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
+
+# UTILIZATION
+# Starting utilization counts cells and macros over the core in the
+# floorplan database, before the flow adds taps, buffers or repair cells.
+if {$stage eq "floorplan"} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} { continue }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+  set faults {}
+  if {abs($start_utilization - 100.0 * $utilization) > 1.0} {
+    lappend faults [format "%.1f %% against %.0f %%" $start_utilization [expr {100.0 * $utilization}]]
+  }
+  verdict utilization $faults [format "%.1f %% (cells %.0f um2, macros %.0f um2)" $start_utilization $cell_area $macro_area]
+}
+
+# PIN SIDES
+set sides {
+  west  {rx_*}
+  north {h* irq}
+  east  {dec_*}
+  south {core_clk core_rst_n scan_* test_mode}
+}
+proc pin_side {bterm} {
+  global die
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} { return none }
+  set box [$pin getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+set faults {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  set name [$bterm getName]
+  set wanted ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {$wanted eq "" && [string match $pattern $name]} { set wanted $side }
+    }
+  }
+  set found [pin_side $bterm]
+  incr counted
+  if {$wanted eq ""} {
+    lappend faults "$name has no side in the plan"
+  } elseif {$found ne $wanted} {
+    lappend faults "$name on the $found edge, not $wanted"
+  }
+}
+verdict pin_sides $faults "$counted signal pins on their planned edges"
+
+# MACRO ORIENTATION
+# Every macro's clock pin must point to the middle band, and its signal pins
+# must face a channel at least min_channel wide, not another macro's back. A
+# macro on the core edge with its pins toward the edge counts as open.
+set faults {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+proc pin_center {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lassign [pin_center $inst clk] clock_x clock_y
+  if {$middle_y < $die_mid_y && $clock_y < $middle_y} {
+    lappend faults "[$inst getName] ([$inst getOrient]) has its clock pin away from the middle band"
+  }
+  if {$middle_y > $die_mid_y && $clock_y > $middle_y} {
+    lappend faults "[$inst getName] ([$inst getOrient]) has its clock pin away from the middle band"
+  }
+}
+set min_gap [expr {round($min_channel * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  lassign [pin_center $inst we_in] pin_x pin_y
+  set facing [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
+  if {$facing eq "west"} {
+    set gap [expr {[$box xMin] - [$core xMin]}]
+  } else {
+    set gap [expr {[$core xMax] - [$box xMax]}]
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} { continue }
+    if {$facing eq "west" && [$other_box xMax] <= [$box xMin]} {
+      set gap [expr {min($gap, [$box xMin] - [$other_box xMax])}]
+    }
+    if {$facing eq "east" && [$other_box xMin] >= [$box xMax]} {
+      set gap [expr {min($gap, [$other_box xMin] - [$box xMax])}]
+    }
+  }
+  if {$gap > 0 && $gap < $min_gap} {
+    lappend faults [format "%s has its pins on a %.2f um gap" [$inst getName] [microns $gap]]
+  }
+}
+verdict macro_orientation $faults "[llength $macros] macros, clock pins toward the middle band, signal pins on channels"
+
+# KEEP-OUTS
+# No row may enter a macro's halo, and once the cells are legalized no cell
+# may lie there either.
+set halo [expr {round($macro_halo * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+proc in_halo {box halo other} {
+  return [expr {[$other xMin] < [$box xMax] + $halo && [$other xMax] > [$box xMin] - $halo &&
+                [$other yMin] < [$box yMax] + $halo && [$other yMax] > [$box yMin] - $halo}]
+}
+set faults {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    if {[in_halo $box $halo [$row getBBox]]} {
+      lappend faults "row [$row getName] enters the halo of [$inst getName]"
+    }
+  }
+  if {$stage in {floorplan global_place}} { continue }
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} { continue }
+    if {[in_halo $box $halo [$cell getBBox]]} {
+      lappend faults "[$cell getName] lies in the halo of [$inst getName]"
+    }
+  }
+}
+if {$stage in {floorplan global_place}} {
+  set scope "no row within %.2f um of a macro"
+} else {
+  set scope "no row or cell within %.2f um of a macro"
+}
+verdict keep_outs $faults [format $scope $macro_halo]
+
+# The remaining rules need stitched chains.
+if {$stage eq "floorplan"} {
+  if {$failures > 0} {
+    puts "floorplan rules: $failures failed"
+    exit 1
+  }
+  puts "floorplan rules: all passed"
+  exit 0
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through scan inputs, lockup
+# latches and buffers to its scan_out port.
+# The next chain element after a net: a scan input, a lockup latch or the
+# chain's scan_out port, searched through buffers and inverters that timing
+# repair may have put on the path.
+proc next_element {net port_name} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 40 && [llength $nets] > 0} {incr depth} {
+    set further {}
+    foreach current $nets {
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq $port_name} { return [list port $bterm] }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SI"} { return [list flop [$iterm getInst]] }
+        if {[string match DLL* $master] && $pin eq "D"} { return [list latch [$iterm getInst]] }
+        if {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+          set output [[$iterm getInst] findITerm Y]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
+        }
+      }
+    }
+    set nets $further
+  }
+  return {}
+}
+
+proc is_sync_first_stage {name} {
+  global sync_first
+  foreach pattern $sync_first {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+set faults {}
+set chained [dict create]
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend faults "scan_in\[$chain\] is not connected"
+    continue
+  }
+  set net [$port getNet]
+  set flops 0
+  set last ""
+  set ended 0
+  for {set hops 0} {$hops < 100000} {incr hops} {
+    set found [next_element $net "scan_out\[$chain\]"]
+    if {$found eq ""} {
+      puts "trace: chain $chain stops at net [$net getName]"
+      break
+    }
+    lassign $found kind element
+    if {$kind eq "port"} {
+      set ended 1
+      break
+    }
+    if {$kind eq "flop"} {
+      incr flops
+      set last [$element getName]
+      if {[dict exists $chained $last]} {
+        lappend faults "$last is on two chains"
+        break
+      }
+      dict set chained $last $chain
+      set output [$element findITerm QN]
+    } else {
+      set output [$element findITerm Q]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { break }
+    set net [$output getNet]
+  }
+  if {!$ended} {
+    lappend faults "chain $chain stops after $flops flops before scan_out\[$chain\]"
+  }
+  if {$last ne "" && [is_sync_first_stage $last]} {
+    lappend faults "chain $chain ends on the synchronizer stage $last"
+  }
+  lappend lengths $flops
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master] && ![dict exists $chained [$inst getName]]} {
+    incr unchained
+    if {$unchained <= 5} { lappend faults "[$inst getName] is on no chain" }
+  }
+  if {[string match DFFASRHQN* $master] && [dict exists $chained [$inst getName]]} {
+    lappend faults "[$inst getName] has an asynchronous reset and is on a chain"
+  }
+}
+if {$unchained > 5} { lappend faults "[expr {$unchained - 5}] more scan flops on no chain" }
+if {[llength $lengths] > 0} {
+  set spread "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+} else {
+  set spread "no chain"
+}
+verdict scan_chains $faults "$scan_chains chains of $spread"
+
+# ROUTING LAYERS
+# Signals and clocks route on M1 to M7, and the block's pins lie at or
+# below M7.
+set faults {}
+set top_level [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
+foreach setting [list $signal_layers $clock_layers] {
+  set highest [lindex [split $setting -] end]
+  set layer [[ord::get_db_tech] findLayer $highest]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} {
+    lappend faults "routing layers $setting reach above M7"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend faults "[$bterm getName] has a pin on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+verdict routing_layers $faults "signals $signal_layers, clocks $clock_layers, pins at or below M7"
+
+if {$failures > 0} {
+  puts "floorplan rules: $failures failed"
+  exit 1
+}
+puts "floorplan rules: all passed"

@@ -1,0 +1,96 @@
+# KIT
+set site           asap7sc7p5t
+set tap_cell       TAPCELL_ASAP7_75t_L
+set corners        {ss}
+set vt_flavours    {L SL}                   ;# LVT base, SLVT for repair
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DLL* DHL*}
+set repair_only    {*_ASAP7_75t_SL}          ;# SLVT, for setup repair and the clock tree
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set thread_count   8
+
+# FLOORPLAN
+set utilization    0.52                     ;# cells and macros over the core
+set aspect         1.6                      ;# width over height
+set core_margin    2.16                     ;# die edge to core, 8 rows
+set macro_halo     1.08
+set row_min_width  14.0                     ;# narrower row pieces get no tap
+set tap_distance   25.0
+set center_gap_south 20.0                   ;# core and test pins
+set back_gap       1.08                     ;# between macros back to back
+set min_channel    12.0
+set pin_layer_h    M4
+set pin_layer_v    M5
+
+# Macro instances are found by master. The record number is the first digit
+# after "bank" in the hierarchical name, the word the last number.
+set record_macro   fakeram_256x128
+set decision_macro fakeram_256x64
+set bank_regexp    {bank[^0-9.]{0,3}([0-9])}
+
+# Clock roots, placed by hand
+set core_clock_mux u_core_mux.u_mux
+set core_root_gate u_core_gate.u_icg
+set rx_clock_mux   u_rx_mux.u_mux
+set rx_root_gate   u_rx_gate.u_icg
+set host_clock_mux u_host_mux.u_mux
+
+# Cells held beside the receive pins
+set receive_prefixes {u_capture.u_rx_ddr. u_capture.u_fifo.}
+
+# UNITS
+# Cells count to a unit by the first level of their instance names; cells of
+# the top level and those added by the flow count as Other.
+set units {
+  Capture            {u_capture}
+  {Record store}     {u_record_store g_reader* u_decision_store}
+  Aligner            {u_aligner}
+  Equalizer          {u_equalizer}
+  Adaptation         {u_adapt}
+  Re-detector        {u_viterbi}
+  Registers          {u_regs}
+  {Control, output}  {u_sequencer u_output}
+  {Clocks, crossings} {u_*_mux u_*_gate u_*_sync}
+}
+
+# SCAN
+set scan_chains    16
+set scan_flop_map  {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set lockup_cell    DLLx1_ASAP7_75t_L
+set scan_exclude   {*reset_sync*}            ;# asynchronous reset flops
+set sync_first     {*.sync_meta*}
+set scan_buffer    BUFx4_ASAP7_75t_L
+set scan_fanout    24
+
+# POWER
+set rail_width     0.018
+set m5_width       0.12
+set m5_pitch       5.4
+set m6_width       0.288
+set m6_pitch       5.4
+set m7_width       0.544
+set m7_pitch       10.8
+set v6_cut_pitch   0.078                    ;# default cuts break V6 spacing
+set grid_halo      0.54                     ;# inside the row halo, so rails beside macros reach a strap
+
+# PLACEMENT
+set place_density  0.60
+set setup_margin   0.0
+
+# CLOCK TREE
+set clock_buffers  {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_max_skew 60
+set insertion_limit 350
+set skew_limit     80
+
+# HOLD REPAIR
+# The delay cells (HB*) carry the *xp* mark that dont_use bars everywhere
+# else. The fakeram inputs want about 50 ps of hold at every corner.
+set hold_corner    ff                       ;# loaded from the clock tree on
+set hold_cells     {HB*_ASAP7_75t_L}
+set hold_margin    10.0
+
+# FILL
+# Fill must match the threshold implant beside it, so both flavours are given.
+set fill_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,184 @@
+source [file join [file dirname [info script]] config.tcl]
+
+# Stages from the clock tree on set with_hold_corner before sourcing this
+# file, and time hold at the fast corner as well.
+if {[info exists with_hold_corner] && $with_hold_corner} {
+  lappend corners $hold_corner
+}
+
+set platform  $::env(PLATFORM_DIR)
+set build     $::env(FLOW_BUILD)
+set flow_sdc  $::env(FLOW_SDC)
+file mkdir $build/reports
+
+set_thread_count $thread_count
+
+# Liberty files of one corner, for the flavours in use
+proc corner_libraries {corner} {
+  global platform vt_flavours
+  set tag [string toupper $corner]
+  set files {}
+  foreach flavour $vt_flavours {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      set matches [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${tag}_nldm_*.lib*]
+      lappend files [lindex [lsort $matches] 0]
+    }
+  }
+  return $files
+}
+
+set macro_libraries [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib]
+
+# LEF
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour $vt_flavours {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram_256x64.lef
+
+# LIBERTY
+# The SRAM views are typical only and are read into every corner.
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [corner_libraries $corner] $macro_libraries] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib [concat [corner_libraries [lindex $corners 0]] $macro_libraries] {
+    read_liberty $lib
+  }
+}
+
+proc load_design {stage} {
+  global build
+  read_db $build/$stage.odb
+  read_timing
+}
+
+proc read_timing {} {
+  global platform flow_sdc dont_use repair_only signal_layers clock_layers
+  read_sdc $flow_sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $platform/setRC.tcl
+  set_dont_use [concat $dont_use $repair_only]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+proc save_design {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}
+
+# Cells of each unit, by the first level of the instance name
+proc report_units {file} {
+  global units
+  set block [ord::get_db_block]
+  set counts [dict create]
+  set areas [dict create]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} { continue }
+    set top [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+    set unit "Other"
+    foreach {name patterns} $units {
+      foreach pattern $patterns {
+        if {[string match $pattern $top]} { set unit $name }
+      }
+    }
+    if {![dict exists $counts $unit]} {
+      dict set counts $unit 0
+      dict set areas $unit 0.0
+    }
+    dict incr counts $unit
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    dict set areas $unit [expr {[dict get $areas $unit] + $area}]
+  }
+  set channel [open $file w]
+  puts $channel [format "%-22s %8s %10s" unit cells area_um2]
+  set total 0
+  set total_area 0.0
+  foreach {name patterns} [concat $units {Other {}}] {
+    if {![dict exists $counts $name]} { continue }
+    puts $channel [format "%-22s %8d %10.1f" $name [dict get $counts $name] [dict get $areas $name]]
+    incr total [dict get $counts $name]
+    set total_area [expr {$total_area + [dict get $areas $name]}]
+  }
+  puts $channel [format "%-22s %8d %10.1f" total $total $total_area]
+  close $channel
+}
+
+# Share of each threshold flavour among the standard cells
+proc report_flavours {file} {
+  set counts [dict create L 0 SL 0 R 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} { continue }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+      incr total
+    }
+  }
+  set channel [open $file w]
+  dict for {flavour count} $counts {
+    puts $channel [format "%-4s %8d %6.1f %%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+  close $channel
+}
+
+# Setup and hold, worst and total negative slack at each corner
+proc report_corner_slacks {file} {
+  set channel [open $file w]
+  puts $channel [format "%-8s %12s %12s %12s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach scene [sta::scenes] {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts $channel [format "%-8s %12.2f %12.2f %12.2f %12.2f" [$scene name] {*}$figures]
+  }
+  close $channel
+}
+
+# Cells added by the flow inside a region join its group, or legalization
+# would push them out of it.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} { continue }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} { continue }
+    if {![$inst isPlaced] || [$inst isFixed]} { continue }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x_low y_low x_high y_high group
+      if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "regions: $joined added cells joined a region"
+}

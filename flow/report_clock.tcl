@@ -1,0 +1,72 @@
+# Insertion delay of core_clk at the slow corner, from the core_clk pin to
+# every register, latch and macro clock pin, root gates and clock mux
+# included. Test mode is held off for the report alone, so that each sink
+# shows its functional clock.
+
+set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set sinks {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[string tolower [[$iterm getMTerm] getName]] ne "clk"} { continue }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || ![get_property $pin is_register_clock]} { continue }
+    set clocks {}
+    foreach clock [get_property $pin clocks] { lappend clocks [get_name $clock] }
+    if {[lsearch -exact $clocks core_clk] < 0} { continue }
+    set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+    lappend sinks [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $kind $name]
+  }
+}
+unset_case_analysis [get_ports test_mode]
+
+set report [open $build/reports/clock_core_clk.rpt w]
+if {[llength $sinks] == 0} {
+  puts $report "no core_clk sinks found"
+  close $report
+  error "report_clock: no core_clk sinks"
+}
+# Skew is taken between late arrivals, so that the 5% derates of the two
+# sides do not count as tree skew.
+set by_late [lsort -real -index 0 $sinks]
+set latest [lindex $by_late end 0]
+set earliest [lindex $by_late 0 0]
+set skew [expr {$latest - $earliest}]
+
+set macro_arrivals {}
+set register_count 0
+foreach sink $sinks {
+  if {[lindex $sink 2] eq "macro"} {
+    lappend macro_arrivals [lindex $sink 0]
+  } else {
+    incr register_count
+  }
+}
+
+puts $report "core_clk tree at the slow corner, propagated, placement wires, late arrivals with the 5% derate"
+puts $report ""
+puts $report [format "%-30s %10d" "register and latch sinks" $register_count]
+puts $report [format "%-30s %10d" "macro sinks" [llength $macro_arrivals]]
+puts $report [format "%-30s %10.1f ps (limit %d)" "largest insertion" $latest $insertion_limit]
+puts $report [format "%-30s %10.1f ps" "smallest insertion" $earliest]
+puts $report [format "%-30s %10.1f ps (limit %d)" "skew over all sinks" $skew $skew_limit]
+if {[llength $macro_arrivals] > 0} {
+  set macro_arrivals [lsort -real $macro_arrivals]
+  puts $report [format "%-30s %10.1f to %.1f ps" "macro insertion" [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
+}
+puts $report [format "%-30s %10s" insertion [expr {$latest <= $insertion_limit ? "meets" : "misses"}]]
+puts $report [format "%-30s %10s" skew [expr {$skew <= $skew_limit ? "meets" : "misses"}]]
+puts $report ""
+puts $report "latest sinks"
+foreach sink [lrange [lreverse $by_late] 0 9] {
+  puts $report [format "  %8.1f ps  %-8s %s" [lindex $sink 0] [lindex $sink 2] [lindex $sink 3]]
+}
+puts $report "earliest sinks"
+foreach sink [lrange $by_late 0 9] {
+  puts $report [format "  %8.1f ps  %-8s %s" [lindex $sink 0] [lindex $sink 2] [lindex $sink 3]]
+}
+close $report
+puts "report_clock: insertion [format %.1f $latest] ps, skew [format %.1f $skew] ps over [llength $sinks] sinks"

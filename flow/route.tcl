@@ -1,0 +1,70 @@
+set with_hold_corner 1
+set clock_tree_built 1
+source [file join [file dirname [info script]] lib.tcl]
+
+load_design cts
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# The global router writes the congestion report only where an edge
+# overflows, and carries on. The stage stops on that report, before the
+# detailed router is started on a route that cannot close.
+proc stop_on_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    set channel [open $report]
+    set edges [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    error "route: global route overflows on $edges gcell edges, see $report"
+  }
+}
+
+# GLOBAL ROUTE
+set congestion_report $build/reports/route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
+stop_on_overflow $congestion_report
+
+# REPAIR ON GLOBAL ROUTES
+# The routes' wire estimates take up to 25 ps of hold from the macro buses
+# at FF, and the weakest delay cells can miss the slew limit on long wires.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use [get_lib_cells $hold_cells]
+join_regions
+detailed_placement
+check_placement
+global_route -end_incremental
+stop_on_overflow $congestion_report
+
+estimate_parasitics -global_routing
+report_corner_slacks $build/reports/route_global_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/route_global_electrical.rpt
+report_wire_length -summary -global_route > $build/reports/route_global_wires.rpt
+report_flavours $build/reports/route_flavours.rpt
+report_units $build/reports/route_units.rpt
+
+# ANTENNAS
+# The kit has no diode cell, so violations are mended with bridges alone.
+set antenna_count [check_antennas -report_file $build/reports/route_antenna.rpt]
+if {$antenna_count > 0} {
+  repair_antennas -jumper_only
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+drt::check_drc -output_file $build/reports/route_check_drc.rpt
+
+# REPORTS
+set violations 0
+set category [[ord::get_db_block] findMarkerCategory DRC]
+if {$category ne "NULL"} {
+  set violations [$category getMarkerCount]
+}
+puts "route: $violations router violations"
+report_wire_length -summary -detailed_route > $build/reports/route_wires.rpt
+
+connect_supplies
+save_design route

@@ -1,0 +1,328 @@
+# Scan is built in two steps: the flops become mux-D scan flops after the
+# floorplan, and the chains are stitched by location after the first global
+# placement. The placer has no scan commands for this kit, so both steps edit
+# the database directly.
+
+proc scan_enable_net {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL"} {
+    error "scan: the design has no scan_en port"
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_en]
+    $port connect $net
+  }
+  return $net
+}
+
+proc scan_excluded {name} {
+  global scan_exclude
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# FLOP SWAP
+# The scan twin has the pins of the plain flop plus SI and SE, which a master
+# swap in place does not allow. Each flop is rebuilt under its own name.
+proc swap_scan_flops {} {
+  global scan_flop_map
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [scan_enable_net]
+  set swapped 0
+  set excluded 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> cell suffix]} { continue }
+    if {![dict exists $scan_flop_map $cell]} { continue }
+    set name [$inst getName]
+    if {[scan_excluded $name]} {
+      incr excluded
+      continue
+    }
+    set scan_master [$db findMaster [dict get $scan_flop_map $cell]$suffix]
+    if {$scan_master eq "NULL"} {
+      error "scan: no master [dict get $scan_flop_map $cell]$suffix"
+    }
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to scan flops, $excluded excluded"
+  if {$swapped == 0} {
+    error "scan: no flop was swapped"
+  }
+}
+
+# CHAIN ORDER
+# The clock domain of a flop is its functional clock, found by timing: the
+# scan clock reaches every register through the clock muxes and is left out.
+proc flop_domain {inst} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"]
+  set names {}
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    if {$name ne "scan_clk"} { lappend names $name }
+  }
+  if {[llength $names] == 0} { return scan_clk }
+  return [lindex [lsort $names] 0]
+}
+
+# The net on a flop's output, made if nothing read it before
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  if {[$pin getNet] eq "NULL"} {
+    $pin connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_qn"]
+  }
+  return [$pin getNet]
+}
+
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_sync_first_stage {name} {
+  global sync_first
+  foreach pattern $sync_first {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# A loop through one strip: north along its west half, back south along its
+# east half, so that both chain ends lie near the scan pins on the south edge.
+proc loop_order {flops} {
+  set xs {}
+  foreach flop $flops { lappend xs [lindex [flop_center $flop] 0] }
+  set xs [lsort -integer $xs]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set north {}
+  set south {}
+  foreach flop $flops {
+    lassign [flop_center $flop] x y
+    if {$x < $middle} {
+      lappend north [list $y $flop]
+    } else {
+      lappend south [list $y $flop]
+    }
+  }
+  set order {}
+  foreach pair [lsort -integer -index 0 $north] { lappend order [lindex $pair 1] }
+  foreach pair [lsort -integer -decreasing -index 0 $south] { lappend order [lindex $pair 1] }
+  return $order
+}
+
+# LOCKUP LATCHES
+# A latch open while the launching clock is low holds the last bit of one
+# domain (or edge) for half a cycle, against skew between the two trees.
+proc insert_lockup {block master from to chain index} {
+  set name "scan_lockup_${chain}_${index}"
+  set latch [odb::dbInst_create $block $master $name]
+  lassign [flop_center $from] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm D] connect [output_net $from]
+  [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
+  [$latch findITerm Q] connect $net
+  [$to findITerm SI] connect $net
+  return $latch
+}
+
+# Removes buffers and ties left driving nothing after a port moved away
+proc remove_dangling_drivers {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} { return }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# STITCH
+proc stitch_scan_chains {report_file} {
+  global scan_chains lockup_cell
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set lockup_master [$db findMaster $lockup_cell]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![scan_excluded [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  set count [llength $flops]
+  if {$count < $scan_chains} {
+    error "scan: $count scan flops for $scan_chains chains"
+  }
+
+  # Strips of equal flop count, west to east
+  set keyed {}
+  foreach flop $flops {
+    lappend keyed [list [lindex [flop_center $flop] 0] $flop]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+
+  set report [open $report_file w]
+  puts $report "chain\tposition\tinstance\tcell\tdomain"
+  set lockups 0
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $count / $scan_chains}]
+    set last [expr {($chain + 1) * $count / $scan_chains - 1}]
+    set strip {}
+    foreach pair [lrange $keyed $first $last] { lappend strip [lindex $pair 1] }
+
+    # Groups by domain and edge: falling-edge flops ahead of rising ones in
+    # each domain, and the core domain last.
+    set groups [dict create]
+    foreach flop $strip {
+      set domain [flop_domain $flop]
+      set edge [expr {[string match SDFL* [[$flop getMaster] getName]] ? "fall" : "rise"}]
+      set rank [expr {$domain eq "core_clk" ? 9 : 1}]
+      dict lappend groups "$rank $domain $edge" $flop
+    }
+    set order {}
+    set keys {}
+    foreach key [lsort [dict keys $groups]] {
+      foreach flop [loop_order [dict get $groups $key]] {
+        lappend order $flop
+        lappend keys $key
+      }
+    }
+
+    # No chain ends on the first stage of a synchronizer
+    set tail [expr {[llength $order] - 1}]
+    if {[is_sync_first_stage [[lindex $order $tail] getName]]} {
+      for {set index [expr {$tail - 1}]} {$index >= 0} {incr index -1} {
+        if {[lindex $keys $index] eq [lindex $keys $tail] && ![is_sync_first_stage [[lindex $order $index] getName]]} {
+          set moved [lindex $order $index]
+          lset order $index [lindex $order $tail]
+          lset order $tail $moved
+          break
+        }
+      }
+      if {[is_sync_first_stage [[lindex $order $tail] getName]]} {
+        error "scan: chain $chain can only end on a synchronizer"
+      }
+    }
+
+    # Chain ends
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan: no ports for chain $chain"
+    }
+    set in_net [$scan_in getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in connect $in_net
+    }
+    [[lindex $order 0] findITerm SI] connect $in_net
+
+    set position 0
+    puts $report "$chain\t$position\t[[lindex $order 0] getName]\t[[[lindex $order 0] getMaster] getName]\t[lrange [lindex $keys 0] 1 end]"
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set from [lindex $order [expr {$index - 1}]]
+      set to [lindex $order $index]
+      incr position
+      if {[lindex $keys $index] ne [lindex $keys [expr {$index - 1}]]} {
+        set latch [insert_lockup $block $lockup_master $from $to $chain $index]
+        puts $report "$chain\t$position\t[$latch getName]\t$lockup_cell\tlockup"
+        incr position
+        incr lockups
+      } else {
+        [$to findITerm SI] connect [output_net $from]
+      }
+      puts $report "$chain\t$position\t[$to getName]\t[[$to getMaster] getName]\t[lrange [lindex $keys $index] 1 end]"
+    }
+
+    set old_net [$scan_out getNet]
+    if {$old_net ne "NULL"} {
+      $scan_out disconnect
+      remove_dangling_drivers $old_net
+    }
+    $scan_out connect [output_net [lindex $order end]]
+  }
+  close $report
+  puts "scan: $count flops in $scan_chains chains, $lockups lockup latches"
+}
+
+# SCAN ENABLE TREE
+# Loads are taken in chain order, so each group of consecutive flops is a
+# compact cluster. Each level buffers groups of the level below until the
+# port drives no more than one group.
+proc build_scan_enable_tree {chain_file} {
+  global scan_buffer scan_fanout
+  set block [ord::get_db_block]
+  set enable [scan_enable_net]
+  $enable setDoNotTouch 0
+
+  set loads {}
+  set channel [open $chain_file r]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set name [lindex [split $line \t] 2]
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL"} {
+      lappend loads "$name/SE"
+    }
+  }
+  close $channel
+
+  set level 0
+  set buffers 0
+  while {[llength $loads] > $scan_fanout} {
+    set drivers {}
+    for {set start 0} {$start < [llength $loads]} {incr start $scan_fanout} {
+      set group [lrange $loads $start [expr {$start + $scan_fanout - 1}]]
+      set xs 0
+      set ys 0
+      foreach pin $group {
+        set inst [$block findInst [file dirname $pin]]
+        lassign [flop_center $inst] x y
+        incr xs $x
+        incr ys $y
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {$xs / [llength $group] / double($dbu)}] [expr {$ys / [llength $group] / double($dbu)}]]
+      set buffer [insert_buffer -buffer_cell $scan_buffer -load_pins [get_pins $group] \
+        -location $location -buffer_name "scan_en_${level}_" -net_name "scan_en_${level}_"]
+      lappend drivers "[get_name $buffer]/A"
+      incr buffers
+    }
+    set loads $drivers
+    incr level
+  }
+  puts "scan: scan_en tree of $level levels, $buffers buffers"
+}
