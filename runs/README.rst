@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the SS corner
+(0.63 V, 100 C) with the flow's constraints, 5% OCV derates and the clocks'
+uncertainty, on placement parasitics estimated by the placer. Hold, the FF
+corner, routing and DRC have not been run yet, so those columns say so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - core_clk WNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells placed
+     - cell area (um2)
+   * - `r01 <r01-first-placement.rst>`_
+     - before b90fb94, TAPS 8
+     - global and detailed placement
+     - -2,352
+     - -12,479
+     - +137
+     - not run
+     - not run
+     - not run
+     - 48,725
+     - 7,028
+   * - `r02 <r02-bank-strips-and-region.rst>`_
+     - before b90fb94, TAPS 8
+     - trial clock tree
+     - -1,021
+     - -1,189
+     - -5
+     - not run
+     - 774 tracks, then 0
+     - not run
+     - 44,092
+     - 6,703
+   * - `r03 <r03-taps.rst>`_
+     - before b90fb94, TAPS 8 and 10
+     - placement
+     - -841
+     - -894
+     - +17 (TAPS 10)
+     - not run
+     - not run
+     - not run
+     - 43,354 and 45,533
+     - 6,628 and 7,034
+   * - `r04 <r04-trial-tree.rst>`_
+     - 76d66b4, TAPS 10
+     - trial clock tree
+     - met (0)
+     - 0
+     - +4.7 at placement
+     - not run
+     - not run
+     - not run
+     - 43,875 (44,341 with the tree)
+     - 6,845
+
+Checks written by the project are listed in `checks.rst <checks.rst>`_ with
+the bad input that each was seen to fail on.

@@ -1,0 +1,45 @@
+Project checks seen to fail
+===========================
+
+Every check that the project writes was run once on a deliberately bad
+input, to show that it fails. None of these bad inputs is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - flow constraint matches (``make ci-flow``)
+     - a copy of the flow SDC with ``hresp`` misspelt ``hrsp``
+     - ``1 names match nothing: get_ports hrsp``, exit 1
+   * - flow unconstrained endpoints (``make ci-flow``)
+     - a copy of the flow SDC without the decoder output delays
+     - 21 unconstrained endpoints (``dec_*``), exit 1
+   * - flow macro legality (``make ci-flow``)
+     - a database with one bank macro moved onto another
+     - an overlap in the macro check and DPL-0033 in the placement check,
+       exit 1
+   * - flow supplies (``make ci-flow``)
+     - a database with one cell's VDD pin disconnected, and one with 10,020
+       M2 to M5 vias removed
+     - the supply pin count, and PSM-0069 from the grid check, exit 1
+   * - floorplan rules (``make check-floorplan``)
+     - a floorplan database with ``dec_valid`` moved to the west edge and a
+       north-row macro turned to R0
+     - ``pin_sides: FAIL: dec_valid on the west edge, not east`` and
+       ``macro_orientation: FAIL: ... (R0) has its clock pin away from the
+       middle band``, exit 1
+   * - model self-tests (``pytest model/test_model.py``)
+     - scratch copies of the model with LOOP_DELAY 4 or 6, ties to the
+       positive offset, a plain arithmetic shift, survivor depth 16 and
+       16-bit wrap in place of saturation
+     - each made at least one test fail. A capture that starts on any frame
+       edge survived, because the case files always begin after a 0 frame bit
+   * - testbench
+     - a wrapper around the design that drops ``dec_valid``, changes a beat
+       while it waits, holds ``irq``, shortens ERROR to one cycle, sets a
+       wrong ``dec_first`` or ignores ``hready``, and case files with one
+       beat, coefficient or length changed
+     - ``BENCH FAIL`` in the targeted run each time
