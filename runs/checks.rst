@@ -31,6 +31,17 @@ repository.
      - ``pin_sides: FAIL: dec_valid on the west edge, not east`` and
        ``macro_orientation: FAIL: ... (R0) has its clock pin away from the
        middle band``, exit 1
+   * - equivalence (``make equiv``)
+     - a copy of the placed netlist with one AND2 cell of the sequencer
+       changed to an OR2
+     - ``Verdict: INCONCLUSIVE (exit 2)`` after the 300 s budget, and the
+       target failed. The checker found no proof, but it did not locate the
+       changed gate either, so a fault shows up as no answer
+   * - four-state reset check (``make sim-reset``)
+     - a copy of the RTL with the reset of ``dec_valid`` removed
+     - ``power-up: dec_valid is x after the release`` and ``FAIL, 1102
+       unknown control output samples``, exit 2. A time-out, a missing pass
+       line and the watchdog each failed the target too
    * - model self-tests (``pytest model/test_model.py``)
      - scratch copies of the model with LOOP_DELAY 4 or 6, ties to the
        positive offset, a plain arithmetic shift, survivor depth 16 and
