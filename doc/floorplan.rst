@@ -152,7 +152,7 @@ the placement density of 0.60 in the 50.16 um band and are planned.
      - 8,000
      -
    * - center
-     - equalizer and adaptation (region)
+     - equalizer and adaptation
      - 28,000
      - about 150 um
    * - east
@@ -169,10 +169,11 @@ register and read mux stay at their bank as described above. The core root
 gate sits at the die center (176.7, 111.2 um), fed from the ``core_clk`` pin at
 the south center through the south gap.
 
-The equalizer and the adaptation are held together by a region, so that the
-fanout of the 24 coefficients into both sample lanes stays short. They are 56%
-of the planned cells, about 4,500 um2, which at 0.60 density needs about
-7,500 um2, or about 150 um of the band centered on the die center.
+The plan held the equalizer and the adaptation together by a region, so that
+the fanout of the coefficients into both sample lanes stays short. A trial
+(runs r02) showed that the placer keeps them together without it, while the
+region pushed core_clk insertion to 357 ps, over the 350 ps limit. We place
+them without a region, side by side at the die center.
 
 Keep-outs
 ---------
