@@ -176,11 +176,11 @@ Widths
    * - equalizer product, 10-bit weight by 6-bit sample
      - 512 x 32 = 16,384
      - 16 bits signed
-   * - sum over one record's 8 taps
-     - 8 x 16,384 = 131,072
+   * - sum over one record's 10 taps (TAPS = 10)
+     - 10 x 16,384 = 163,840
      - 19 bits signed
-   * - sum over 24 taps, with the rounding constant
-     - 393,248
+   * - sum over 30 taps, with the rounding constant
+     - 491,552
      - 20 bits signed
    * - branch metric of one sample
      - 31 x 31 / 4, rounded down = 240

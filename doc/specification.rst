@@ -122,7 +122,8 @@ so 64 is unity gain. With ``C = TAPS / 2``::
     s[k] = sum over r, j of w[r][j] * x'_r[k + j - C]     (j = 0 .. TAPS-1)
     y[k] = sat_8((s[k] + 32) >>> 6)
 
-For ``TAPS = 8`` the window of y[k] is x'[k-4] to x'[k+3].
+The design uses ``TAPS = 10`` (runs r03), so the window of y[k] is x'[k-5] to
+x'[k+4].
 
 Target and reference
 ~~~~~~~~~~~~~~~~~~~~
