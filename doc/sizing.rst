@@ -134,7 +134,7 @@ last pair, which includes the 16 flush steps.
    * - part
      - cycles
    * - lead steps (``TAPS / 2``)
-     - 4
+     - 5
    * - data pairs of a 36,000-sample pass
      - 18,000
    * - last pair, issue to beat
@@ -146,7 +146,9 @@ last pair, which includes the 16 flush steps.
 
 The plan allows about 50 cycles over 18,000, and the limit leaves about 450
 cycles (2.5%) beyond that. The set-up between passes (reader start, decision
-write-back) lies outside the figure.
+write-back) lies outside the figure. The testbench's workload run measured
+18,094 cycles (commit 76d66b4), an upper bound of the figure taken at the
+ports.
 
 Decision store
 --------------
