@@ -11,35 +11,49 @@ against 5,000) came out over their plan, and the equalizer (7,407 against
    :header-rows: 1
 
    * - unit
+     - planned cells
      - cells
      - area (um2)
    * - Capture
+     - 2,500
      - 1,771
      - 282
    * - Record store
+     - 5,000
      - 9,319
      - 1,350
    * - Aligner
+     - 3,000
      - 7,054
      - 919
    * - Equalizer
+     - 22,000
      - 7,407
      - 989
    * - Adaptation
+     - 6,000
      - 5,794
      - 830
    * - Re-detector
+     - 7,000
      - 7,490
      - 962
    * - Registers
+     - 1,500
      - 1,589
      - 273
    * - Control and output
+     - 2,000
      - 3,445
      - 509
    * - top level and clocking
+     -
      - 2,330
      - 152
+   * - hold and shift repair
+     - 1,000
+     - not run
+     -
 
 Placement met core_clk on every functional path, with 137 ps to spare. The
 worst endpoints of the run were scan inputs of the record banks' read

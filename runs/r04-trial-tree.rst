@@ -51,6 +51,52 @@ Commit 76d66b4, TAPS = 10:
      - 438 (84 BUFx12, 231 BUFx8, 123 BUFx4, all SLVT)
      -
 
+Cells per unit after placement, against the plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+     - synthesized
+     - placed
+   * - Capture
+     - 2,500
+     - 1,294
+     - 1,282
+   * - Record store
+     - 5,000
+     - 7,320
+     - 7,307
+   * - Aligner
+     - 3,000
+     - 5,261
+     - 5,220
+   * - Equalizer
+     - 22,000
+     - 8,630
+     - 8,503
+   * - Adaptation
+     - 6,000
+     - 7,090
+     - 6,450
+   * - Re-detector
+     - 7,000
+     - 7,243
+     - 7,209
+   * - Registers
+     - 1,500
+     - 1,788
+     - 1,783
+   * - Control and output
+     - 2,000
+     - 1,983
+     - 1,981
+   * - top level, clocking and repair buffers
+     - 1,000
+     - 1,505
+     - 4,140
+
 Insertion and skew come from the flow's own clock report on placement
 wires, at SS, with the macros' clock pins and the always-on flops among the
 sinks. They are estimates until the routed design is extracted.
