@@ -32,3 +32,41 @@ sim-reset:
 	@$(call run_simulation,$(BUILD)/sim_reset.f,$(SIM_RESET_TOP),$(BUILD)/logs/sim_reset.log,$(SIM_RESET_TOP): PASS)
 
 .PHONY: sim-reset
+
+# SCAN SHIFT TEST
+# The netlist of the first global placement, where the chains are stitched,
+# shifts a pattern through every chain. The kit's cell models are written
+# from its Liberty files at build time and never kept in the repository.
+# Clock gates and latches have models of our own in tb/.
+SCAN_STAGE      := global_place
+SCAN_SIM_DIR    := $(BUILD)/sim_scan
+SCAN_MODEL_LIBS := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
+                          $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+SCAN_HAND_CELLS := ICG* DLL*
+SCAN_SIM_FILES  := tb/kit_latch_models.v tb/fakeram_256x128.v tb/fakeram_256x64.v
+SCAN_SIM_TOP    := mrc_scan_tb
+SCAN_NETLIST    ?= $(BUILD)/$(SCAN_STAGE).v
+YOSYS           ?= yosys
+
+$(SCAN_SIM_DIR)/cell_models.v: scripts/liberty_models.tcl $(SCAN_MODEL_LIBS)
+	@mkdir -p $(@D) $(BUILD)/logs
+	@test -n "$(SCAN_MODEL_LIBS)" || { echo "sim-scan: no Liberty files under $(PLATFORM_DIR)"; exit 1; }
+	@MODEL_LIBS="$(SCAN_MODEL_LIBS)" MODEL_HAND_WRITTEN="$(SCAN_HAND_CELLS)" MODEL_OUT=$@ \
+	  $(YOSYS) -q -l $(BUILD)/logs/scan_models.log -c scripts/liberty_models.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(BUILD)/logs/scan_models.log; rm -f $@; exit 1; }
+	@grep '^models:' $(BUILD)/logs/scan_models.log
+
+# The chain report comes from the same stage as the netlist.
+$(SCAN_SIM_DIR)/scan_expect.txt: $(BUILD)/$(SCAN_STAGE).odb scripts/scan_expect.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_expect.py $(BUILD)/reports/scan_chains.tsv $@ || { rm -f $@; exit 1; }
+
+# Compile and run take about half a minute, so the wall-clock limit is raised.
+sim-scan: SIM_SECONDS := 300
+sim-scan: $(SCAN_NETLIST) $(SCAN_SIM_DIR)/cell_models.v $(SCAN_SIM_DIR)/scan_expect.txt $(SCAN_SIM_FILES) tb/$(SCAN_SIM_TOP).sv
+	@printf '%s\n' $(SCAN_SIM_DIR)/cell_models.v $(SCAN_SIM_FILES) $(SCAN_NETLIST) tb/$(SCAN_SIM_TOP).sv \
+	  +scan_expect=$(SCAN_SIM_DIR)/scan_expect.txt > $(SCAN_SIM_DIR)/sim_scan.f
+	@echo "sim-scan: $(SCAN_SIM_TOP) on $(SCAN_NETLIST)"
+	@$(call run_simulation,$(SCAN_SIM_DIR)/sim_scan.f,$(SCAN_SIM_TOP),$(BUILD)/logs/sim_scan.log,$(SCAN_SIM_TOP): PASS)
+
+.PHONY: sim-scan
