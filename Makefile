@@ -184,7 +184,7 @@ picture: $(BUILD)/cts.odb
 
 # CI
 # Every step runs, and the summary line counts them.
-CI_STEPS := model-test sim-reset signoff-function ci-flow equiv signoff-early check-floorplan
+CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan signoff-early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
