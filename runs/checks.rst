@@ -42,6 +42,13 @@ repository.
      - ``power-up: dec_valid is x after the release`` and ``FAIL, 1102
        unknown control output samples``, exit 2. A time-out, a missing pass
        line and the watchdog each failed the target too
+   * - scan shift simulation (``make sim-scan``)
+     - copies of the placed netlist with one scan input cut, two scan inputs
+       swapped between chains 5 and 9, and two adjacent scan inputs swapped
+       in chain 3; and a missing or truncated chain report
+     - ``chain 7 ... 513 of 513 bits wrong ... FAIL`` and ``FAIL, 1 of 16
+       chains``, ``FAIL, 2 of 16 chains`` and a chain 3 failure; the missing
+       report stopped the target
    * - model self-tests (``pytest model/test_model.py``)
      - scratch copies of the model with LOOP_DELAY 4 or 6, ties to the
        positive offset, a plain arithmetic shift, survivor depth 16 and
