@@ -90,6 +90,7 @@ set skew_limit     80
 set hold_corner    ff                       ;# loaded from the clock tree on
 set hold_cells     {HB*_ASAP7_75t_L}
 set hold_margin    10.0
+set macro_hold_uncertainty 18.0             ;# clock's 10 ps and 8 ps more, on global routes
 
 # FILL
 # Fill must match the threshold implant beside it, so both flavours are given.

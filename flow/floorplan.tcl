@@ -245,6 +245,13 @@ proc bank_prefix {bank} {
   return [string range $prefix 0 [string last . $prefix]]
 }
 
+# Receive side: DDR capture and the capture FIFO across the middle band at
+# the west edge, beside the receive pins, so the lanes and the rx tree stay
+# short.
+lassign [cells_under $receive_prefixes] members area
+set width [expr {ceil($area / $region_density / ($band_high - $band_low) / $site_width) * $site_width}]
+add_region receive $members $core_lx $band_low [expr {$core_lx + $width}] $band_high
+
 # Record banks: macro input registers, read mux and read register in a strip
 # of the middle band along the bank's macros, where its channels open, so the
 # macro wires stay short and clear of the center gaps.
@@ -257,7 +264,7 @@ foreach {bank side} {0 south 2 south 1 north} {
     if {$x_low eq "" || [$box xMin] < $x_low} { set x_low [$box xMin] }
     if {$x_high eq "" || [$box xMax] > $x_high} { set x_high [$box xMax] }
   }
-  set x_low [expr {$x_low / double($dbu)}]
+  set x_low [expr {max($x_low / double($dbu), $core_lx + $width)}]
   set x_high [expr {$x_high / double($dbu)}]
   set height [expr {ceil($area / $region_density / ($x_high - $x_low) / $row_height) * $row_height}]
   if {$side eq "south"} {
@@ -267,12 +274,6 @@ foreach {bank side} {0 south 2 south 1 north} {
   }
 }
 
-# Receive side: DDR capture and the capture FIFO across the middle band at
-# the west edge, beside the receive pins, so the lanes and the rx tree stay
-# short.
-lassign [cells_under $receive_prefixes] members area
-set width [expr {ceil($area / $region_density / ($band_high - $band_low) / $site_width) * $site_width}]
-add_region receive $members $core_lx $band_low [expr {$core_lx + $width}] $band_high
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance \

@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] lib.tcl]
 load_design global_place
 estimate_parasitics -placement
 
+# PORT BUFFERS
+buffer_ports
+
 # ELECTRICAL REPAIR
 repair_design
 join_regions

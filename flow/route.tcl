@@ -24,14 +24,33 @@ global_route -congestion_report_file $congestion_report -verbose
 stop_on_overflow $congestion_report
 
 # REPAIR ON GLOBAL ROUTES
-# The routes' wire estimates take up to 25 ps of hold from the macro buses
-# at FF, and the weakest delay cells can miss the slew limit on long wires.
+# The routes' wire estimates take up to 30 ps of hold from the macro buses
+# at FF. A delay cell that hold repair puts on a bus branch to two macros is
+# too weak for the wire and misses the slew limit, so electrical and hold
+# repair take turns until the limits are met.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-set_dont_use [get_lib_cells $hold_cells]
+
+# Hold into the macros came out about 12 ps worse after extraction than on
+# the global routes, so their clock pins get a larger hold uncertainty for
+# this repair. Only the macro buses pay for it.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [$inst getName]/clk
+  }
+}
+set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clock_pins]
+
+for {set round 1} {$round <= 5} {incr round} {
+  repair_design
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  set_dont_use [get_lib_cells $hold_cells]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "route: repair round $round, $electrical slew and capacitance violations"
+  if {$electrical == 0} { break }
+}
 join_regions
 detailed_placement
 check_placement
