@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one flow run that decided something. Timing is at the SS corner
-(0.63 V, 100 C) with the flow's constraints, 5% OCV derates and the clocks'
-uncertainty, on placement parasitics estimated by the placer. Hold, the FF
-corner, routing and DRC have not been run yet, so those columns say so.
+Each row is one flow run that decided something. Up to r04, timing is at the
+SS corner (0.63 V, 100 C) with the flow's constraints, 5% OCV derates and the
+clocks' uncertainty, on placement parasitics estimated by the placer. r05 is
+routed and its timing is the sign-off command's, on extracted parasitics, in
+both modes at SS, TT and FF; its hold column is mode func at FF.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,17 @@ corner, routing and DRC have not been run yet, so those columns say so.
      - not run
      - 43,875 (44,341 with the tree)
      - 6,845
+   * - `r05 <r05-first-route-and-signoff.rst>`_
+     - 2c15628, TAPS 10
+     - routed, filled, GDS, whole sign-off
+     - met (0) in func, hold in shift -62
+     - 0
+     - 0.000
+     - +1.0 ps (func, FF)
+     - 0
+     - 0 (beyond stock rules)
+     - 47,372
+     - 7,172
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

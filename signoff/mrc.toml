@@ -124,3 +124,11 @@ reason = "lockup latches between chain segments of different clocks or edges hol
 workload = "test=workload"
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram_256x64 = 1.5
+
+# Synthesis names the bits of a multi-dimensional register array differently
+# from the RTL reader, so these arrays do not pair by name in the RTL check.
+# The equivalence proof of the placed netlist (make equiv) pairs them by
+# behaviour and proves them.
+[[retimed]]
+registers = ["u_adapt.accumulator*", "u_adapt.copy0*", "u_adapt.copy1*", "u_adapt.delta*", "u_equalizer.window*", "u_equalizer.record_sum0*", "u_equalizer.record_sum1*", "u_equalizer.rounded0*", "u_equalizer.rounded1*", "u_regs.g_coef*"]
+reason = "multi-dimensional arrays are named bit by bit differently by synthesis and the RTL reader; the equivalence checker proves them by behaviour"
