@@ -177,9 +177,9 @@ signoff-early: $(BUILD)/global_place.odb
 	@signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
 
 # PICTURE
-# Drawn with KLayout from the placed design after the trial tree.
-picture: $(BUILD)/cts.odb
-	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/cts.def PICTURE_PNG=doc/images/mrc_placed.png \
+# Drawn with KLayout from the final, routed design.
+picture: $(BUILD)/final.odb
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=doc/images/mrc_routed.png \
 	  klayout -zz -r scripts/layout_picture.py
 
 # CI
