@@ -65,7 +65,7 @@ corners = [pya.Point(die[0], die[1]), pya.Point(die[2], die[1]), pya.Point(die[2
 top.shapes(outline).insert(pya.Path(corners, units_per_micron))
 
 for name, master, x, y, orient in components(text):
-    if master not in sizes or master.startswith("TAPCELL"):
+    if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
