@@ -76,6 +76,17 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 47,372
      - 7,172
+   * - `r06 <r06-committed-flow.rst>`_
+     - 2c15628, flow ce6c770
+     - routed, filled, GDS (flow only)
+     - met (flow timing)
+     - 0
+     - 0.000
+     - +4.5 ps (flow, FF)
+     - 0
+     - not run
+     - 47,299
+     - 7,159
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
