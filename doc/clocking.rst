@@ -179,13 +179,18 @@ Scan clocking
 In shift, ``test_mode`` makes all three muxes pass ``scan_clk`` and forces both
 root gates open, and ``scan_en`` opens the unit gates. Every register then runs
 on ``scan_clk`` through its own domain's tree. The three trees are not balanced
-to each other, so a lockup latch is placed at every change of domain or edge
-along a chain.
+to each other, so a lockup latch (``DLLx1``, open while its clock is low) is
+placed where a chain passes from the rising-edge flops of one domain to those
+of another.
 
 - There are 16 chains of about 600 flops, stitched by location after the first
   global placement, with both ends near the scan pins at the south center.
-- Within a chain, falling-edge flops come ahead of rising-edge flops in each
-  domain, and the core domain comes last.
+- Within a chain, all falling-edge flops (the 13 ``fall_capture`` flops of the
+  rx lanes) come ahead of all rising-edge flops, and the core domain comes
+  last. A bit launched on a falling edge is held half a cycle before the next
+  rising edge takes it, so that change needs no latch. The reverse order would
+  pass a bit through two flops in one cycle, which no lockup latch prevents,
+  so the flow stops if it ever occurs.
 - No chain ends on the first stage of a synchronizer.
 - The reset synchronizers' flops have an asynchronous reset and stay out of the
   chains. In test mode the reset pins drive their domains directly.

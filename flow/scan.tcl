@@ -202,14 +202,17 @@ proc stitch_scan_chains {report_file} {
     set strip {}
     foreach pair [lrange $keyed $first $last] { lappend strip [lindex $pair 1] }
 
-    # Groups by domain and edge: falling-edge flops ahead of rising ones in
-    # each domain, and the core domain last.
+    # Groups by edge and domain: every falling-edge flop ahead of every
+    # rising one, and the core domain last. A rising-edge flop followed by a
+    # falling-edge one would hand on its new bit in the same cycle, which no
+    # lockup latch can stop, so that order must never occur.
     set groups [dict create]
     foreach flop $strip {
       set domain [flop_domain $flop]
       set edge [expr {[string match SDFL* [[$flop getMaster] getName]] ? "fall" : "rise"}]
+      set edge_rank [expr {$edge eq "fall" ? 0 : 1}]
       set rank [expr {$domain eq "core_clk" ? 9 : 1}]
-      dict lappend groups "$rank $domain $edge" $flop
+      dict lappend groups "$edge_rank $rank $domain $edge" $flop
     }
     set order {}
     set keys {}
@@ -250,20 +253,30 @@ proc stitch_scan_chains {report_file} {
     [[lindex $order 0] findITerm SI] connect $in_net
 
     set position 0
-    puts $report "$chain\t$position\t[[lindex $order 0] getName]\t[[[lindex $order 0] getMaster] getName]\t[lrange [lindex $keys 0] 1 end]"
+    puts $report "$chain\t$position\t[[lindex $order 0] getName]\t[[[lindex $order 0] getMaster] getName]\t[lrange [lindex $keys 0] 2 end]"
     for {set index 1} {$index < [llength $order]} {incr index} {
       set from [lindex $order [expr {$index - 1}]]
       set to [lindex $order $index]
+      lassign [lindex $keys [expr {$index - 1}]] - - from_domain from_edge
+      lassign [lindex $keys $index] - - to_domain to_edge
       incr position
-      if {[lindex $keys $index] ne [lindex $keys [expr {$index - 1}]]} {
+
+      # Rising to rising across domains takes a latch open while the
+      # launching clock is low. From a falling edge to a rising one the bit
+      # is held for half a cycle anyway.
+      if {$from_edge eq "rise" && $to_edge eq "rise" && $from_domain ne $to_domain} {
         set latch [insert_lockup $block $lockup_master $from $to $chain $index]
         puts $report "$chain\t$position\t[$latch getName]\t$lockup_cell\tlockup"
         incr position
         incr lockups
+      } elseif {$from_edge eq "fall" && $to_edge eq "fall" && $from_domain ne $to_domain} {
+        error "scan: chain $chain changes domain between falling-edge flops, which needs a high-transparent lockup latch"
+      } elseif {$from_edge eq "rise" && $to_edge eq "fall"} {
+        error "scan: chain $chain passes from a rising-edge to a falling-edge flop"
       } else {
         [$to findITerm SI] connect [output_net $from]
       }
-      puts $report "$chain\t$position\t[$to getName]\t[[$to getMaster] getName]\t[lrange [lindex $keys $index] 1 end]"
+      puts $report "$chain\t$position\t[$to getName]\t[[$to getMaster] getName]\t[lrange [lindex $keys $index] 2 end]"
     }
 
     set old_net [$scan_out getNet]
