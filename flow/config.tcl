@@ -7,7 +7,7 @@ set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DLL* DH
 set repair_only    {*_ASAP7_75t_SL}          ;# SLVT, for setup repair and the clock tree
 set signal_layers  M2-M7
 set clock_layers   M4-M7
-set thread_count   8
+set thread_count   [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]   ;# pinned, so runs repeat
 
 # FLOORPLAN
 set utilization    0.52                     ;# cells and macros over the core
@@ -83,6 +83,16 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 60
 set insertion_limit 350
 set skew_limit     80
+set macro_repeat_distance 40.0             ;# um from the leaf net, beyond which a macro clock gets a repeater
+
+# RECEIVE LANES
+set lane_cell      BUFx4_ASAP7_75t_SL
+set lane_cell_delay 18.0                    ;# first guess at SS, measured on the first chains
+set lane_offset_limit 50.0                  ;# data minus clock at the capture flops, SS and FF
+set lane_spread_limit 40.0
+
+# FINAL CHECKS
+set slvt_limit     28.0                     ;# percent of standard cells
 
 # HOLD REPAIR
 # The delay cells (HB*) carry the *xp* mark that dont_use bars everywhere
@@ -91,6 +101,9 @@ set hold_corner    ff                       ;# loaded from the clock tree on
 set hold_cells     {HB*_ASAP7_75t_L}
 set hold_margin    10.0
 set macro_hold_uncertainty 18.0             ;# clock's 10 ps and 8 ps more, on global routes
+
+# ECO
+set eco_hold_margin 2.0                     ;# ps at FF on extracted wires
 
 # FILL
 # Fill must match the threshold implant beside it, so both flavours are given.

@@ -65,12 +65,13 @@ proc leaf_drivers {net_name} {
   return $leaves
 }
 
+# Distance from a point to the nearest pin of a net, and that pin's place
 proc net_distance {net x y} {
   set best ""
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$best eq "" || $distance < $best} { set best $distance }
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $pin_x $pin_y] }
   }
   return $best
 }
@@ -87,26 +88,50 @@ foreach entry $sram_clocks {
     continue
   }
   set nearest ""
-  set best 0
+  set best ""
   foreach leaf $leaves {
-    set distance [net_distance [[$leaf findITerm A] getNet] $pin_x $pin_y]
-    if {$nearest eq "" || $distance < $best} {
+    set found [net_distance [[$leaf findITerm A] getNet] $pin_x $pin_y]
+    if {$nearest eq "" || [lindex $found 0] < [lindex $best 0]} {
       set nearest $leaf
-      set best $distance
+      set best $found
     }
   }
-  set name "sram_clock_[incr hung]"
-  set driver [odb::dbInst_create $block $macro_driver $name]
-  set output [odb::dbNet_create $block "${name}_net"]
-  $output setSigType CLOCK
-  [$driver findITerm A] connect [[$nearest findITerm A] getNet]
-  [$driver findITerm Y] connect $output
-  $pin connect $output
+  # A macro far from every leaf is fed one level higher in the tree, by two
+  # drivers: one beside the net that feeds the nearest leaf net's driver, and
+  # one beside the macro. The skipped level pays for the extra driver and the
+  # wire, and the long wire carries neither a leaf net's loads nor the
+  # macro's large clock pin.
+  lassign $best distance tap_x tap_y
+  set net [[$nearest findITerm A] getNet]
+  set places [list [list $pin_x $pin_y]]
+  if {$distance > $macro_repeat_distance * [$block getDbUnitsPerMicron]} {
+    set upper "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set upper [[[$iterm getInst] findITerm A] getNet] }
+    }
+    if {$upper ne "NULL"} {
+      set net $upper
+      lassign [net_distance $net $pin_x $pin_y] distance tap_x tap_y
+    }
+    set places [list [list $tap_x $tap_y] [list $pin_x $pin_y]]
+  }
+  incr hung
   set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min([$core xMax] - [$macro_driver getWidth], $pin_x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$macro_driver getHeight], $pin_y))}]
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
+  foreach place $places {
+    lassign $place x y
+    set name "sram_clock_${hung}_[lsearch -exact $places $place]"
+    set driver [odb::dbInst_create $block $macro_driver $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $output
+    set x [expr {max([$core xMin], min([$core xMax] - [$macro_driver getWidth], int($x)))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$macro_driver getHeight], int($y)))}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set net $output
+  }
+  $pin connect $net
 }
 puts "cts: [llength $sram_clocks] macro clock pins, $hung on copies of leaf drivers"
 connect_supplies
@@ -123,6 +148,130 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LANE DELAYS
+# Each rx lane gets a chain of the tree's own buffer type ahead of its two
+# capture flops, as long as the rx clock path at SS, so that data and clock
+# track across corners. All lanes start with the same chain, and a lane whose
+# offset is still more than half a cell off gets one cell more or less. The
+# chains are left alone by every later repair.
+source [file join [file dirname [info script]] lanes.tcl]
+set lane_master [[ord::get_db] findMaster $lane_cell]
+
+proc lane_average {offsets} {
+  set sums [dict create]
+  foreach entry $offsets {
+    dict lappend sums [lindex $entry 0] [lindex $entry 6]
+  }
+  set averages [dict create]
+  dict for {port values} $sums {
+    dict set averages $port [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $averages
+}
+
+proc lane_capture_pins {port_name} {
+  set block [ord::get_db_block]
+  set index [expr {$port_name eq "rx_frame" ? 12 : [string trim [string range $port_name 7 end] {[]}]}]
+  set pins {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach edge {rise fall} {
+      if {[string first "u_capture.u_rx_ddr.${edge}_capture\[$index\]" $name] == 0} {
+        lappend pins [$inst findITerm D]
+      }
+    }
+  }
+  if {[llength $pins] != 2} {
+    error "cts: lane $port_name has [llength $pins] capture flops"
+  }
+  return $pins
+}
+
+# Puts a chain of count cells between a lane's net and its capture pins,
+# replacing any chain it had.
+proc set_lane_chain {port_name count} {
+  global lane_master lane_sources
+  set block [ord::get_db_block]
+  set lane [string map {[ _ ] {}} $port_name]
+  set pins [lane_capture_pins $port_name]
+  if {![dict exists $lane_sources $port_name]} {
+    dict set lane_sources $port_name [[lindex $pins 0] getNet]
+  }
+  set source [dict get $lane_sources $port_name]
+  foreach pin $pins { $pin disconnect }
+  for {set index 0} {[set inst [$block findInst "lane_delay_${lane}_$index"]] ne "NULL"} {incr index} {
+    set net [$block findNet "lane_delay_${lane}_${index}_y"]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set net $source
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [odb::dbInst_create $block $lane_master "lane_delay_${lane}_$index"]
+    set output [odb::dbNet_create $block "lane_delay_${lane}_${index}_y"]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set net $output
+  }
+  foreach pin $pins { $pin connect $net }
+}
+
+proc measure_lanes {} {
+  global flow_sdc
+  estimate_parasitics -placement
+  set averages [lane_average [lane_offsets max ss]]
+  read_sdc $flow_sdc
+  set_propagated_clock [all_clocks]
+  return $averages
+}
+
+set lane_sources [dict create]
+set averages [measure_lanes]
+set ports [dict keys $averages]
+set before [expr {[tcl::mathop::+ {*}[dict values $averages]] / [llength $ports]}]
+set count [expr {max(1, round(-$before / $lane_cell_delay))}]
+foreach port $ports { set_lane_chain $port $count }
+connect_supplies
+join_regions
+detailed_placement
+
+set averages [measure_lanes]
+set after [expr {[tcl::mathop::+ {*}[dict values $averages]] / [llength $ports]}]
+set cell_delay [expr {($after - $before) / $count}]
+if {$cell_delay < 2.0} {
+  error "cts: lane chains of $count cells moved the lanes by [format %.1f [expr {$after - $before}]] ps"
+}
+set counts [dict create]
+foreach port $ports {
+  dict set counts $port [expr {max(1, $count + round(-[dict get $averages $port] / $cell_delay))}]
+  set_lane_chain $port [dict get $counts $port]
+}
+connect_supplies
+join_regions
+detailed_placement
+
+set averages [measure_lanes]
+set report [open $build/reports/cts_lanes.rpt w]
+puts $report "rx lanes at SS on placement wires, late arrivals, data minus clock averaged over both flops and both transitions"
+puts $report [format "cell %s, %.1f ps a cell, %.1f ps before the chains" $lane_cell $cell_delay $before]
+foreach port [lsort -dictionary $ports] {
+  puts $report [format "%-12s %3d cells %8.1f ps" $port [dict get $counts $port] [dict get $averages $port]]
+}
+close $report
+
+set block [ord::get_db_block]
+foreach port $ports {
+  set lane [string map {[ _ ] {}} $port]
+  for {set index 0} {[set inst [$block findInst "lane_delay_${lane}_$index"]] ne "NULL"} {incr index} {
+    set_dont_touch [list [$inst getName] "lane_delay_${lane}_${index}_y"]
+  }
+  set_dont_touch [list [[dict get $lane_sources $port] getName]]
+}
 estimate_parasitics -placement
 
 # SETUP REPAIR

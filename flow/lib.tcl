@@ -1,8 +1,11 @@
 source [file join [file dirname [info script]] config.tcl]
 
 # Stages from the clock tree on set with_hold_corner before sourcing this
-# file, and time hold at the fast corner as well.
-if {[info exists with_hold_corner] && $with_hold_corner} {
+# file, and time hold at the fast corner as well. A check of one corner sets
+# FLOW_CORNER and loads that corner alone.
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corners [list $::env(FLOW_CORNER)]
+} elseif {[info exists with_hold_corner] && $with_hold_corner} {
   lappend corners $hold_corner
 }
 

@@ -6,6 +6,27 @@ estimate_parasitics -placement
 # PORT BUFFERS
 buffer_ports
 
+# CAPTURE FLOPS
+# The placer may pull a lane's falling-edge capture flop far from its
+# rising-edge twin, and the lane wire then differs between the two. Each
+# falling-edge flop is put beside its twin.
+set block [ord::get_db_block]
+set paired 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_capture\.u_rx_ddr\.fall_capture(\[[0-9]+\])} $name -> index]} { continue }
+  foreach twin [$block getInsts] {
+    if {[string first "u_capture.u_rx_ddr.rise_capture$index" [string map {\\ {}} [$twin getName]]] == 0} {
+      lassign [$twin getLocation] x y
+      $inst setLocation [expr {$x + [[$twin getMaster] getWidth]}] $y
+      incr paired
+    }
+  }
+}
+if {$paired != 13} {
+  error "place: $paired capture flops paired, 13 expected"
+}
+
 # ELECTRICAL REPAIR
 repair_design
 join_regions
