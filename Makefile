@@ -74,7 +74,8 @@ global_place_inputs = $(BUILD)/pdn.odb $(FLOW_SDC) flow/global_place.tcl flow/sc
 place_inputs        = $(BUILD)/global_place.odb $(FLOW_SDC) flow/place.tcl $(FLOW_COMMON)
 cts_inputs          = $(BUILD)/place.odb $(FLOW_SDC) flow/cts.tcl flow/report_clock.tcl $(FLOW_COMMON)
 route_inputs        = $(BUILD)/cts.odb $(FLOW_SDC) flow/route.tcl $(FLOW_COMMON)
-final_inputs        = $(BUILD)/route.odb $(FLOW_SDC) flow/final.tcl $(FLOW_COMMON)
+eco_inputs          = $(BUILD)/route.odb $(FLOW_SDC) flow/eco.tcl $(FLOW_COMMON)
+final_inputs        = $(BUILD)/eco.odb $(FLOW_SDC) flow/final.tcl $(FLOW_COMMON)
 gds_inputs          = $(BUILD)/final.def $(GDS_SCRIPT) $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
 netlist_inputs      = $(BUILD)/$(EQUIV_STAGE).odb flow/write_netlist.tcl $(FLOW_COMMON)
 equiv_inputs        = $(BUILD)/$(EQUIV_STAGE).v $(BUILD)/synth.v $(RTL_FILES) $(EQUIV_JOB) tools/equiv.mk
@@ -82,6 +83,8 @@ synth_settings      = $(DESIGN_TOP) $(RTL_INCLUDES) $(SYNTH_LIBS) $(MACRO_LIBS) 
 netlist_settings    = $(EQUIV_STAGE)
 gds_settings        = $(DESIGN_TOP) $(GDS_EMPTY)
 equiv_settings      = $(DESIGN_TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(EQUIV_CLOCKS) $(SCAN_ENABLE) $(SCAN_OUTPUTS)
+
+include flow/views.mk
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -96,7 +99,8 @@ $(BUILD)/global_place.hash: $(BUILD)/pdn.odb
 $(BUILD)/place.hash: $(BUILD)/global_place.odb
 $(BUILD)/cts.hash: $(BUILD)/place.odb
 $(BUILD)/route.hash: $(BUILD)/cts.odb
-$(BUILD)/final.hash: $(BUILD)/route.odb
+$(BUILD)/eco.hash: $(BUILD)/route.odb
+$(BUILD)/final.hash: $(BUILD)/eco.odb
 $(BUILD)/gds.hash: $(BUILD)/final.odb
 $(BUILD)/netlist.hash: $(BUILD)/$(EQUIV_STAGE).odb
 $(BUILD)/equiv.hash: $(BUILD)/$(EQUIV_STAGE).v
@@ -109,6 +113,7 @@ global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -161,6 +166,17 @@ check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/global_place.odb
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# FINAL CHECKS
+# Clock insertion and skew, the rx lanes and the SLVT share on the routed
+# design, in mode func, one corner a session.
+FINAL_SDC := constraints/mrc_func.sdc
+check-final: $(BUILD)/final.odb flow/check_final.tcl flow/lanes.tcl flow/report_clock.tcl
+	@status=0; for corner in ss ff; do \
+	  FLOW_CORNER=$$corner FLOW_SDC=$(FINAL_SDC) $(call run_layout,flow/check_final.tcl) > $(BUILD)/logs/check_final_$$corner.log 2>&1 || status=1; \
+	  grep -E '^final|^Error' $(BUILD)/logs/check_final_$$corner.log; \
+	done; \
+	exit $$status
+
 # MODEL
 model-test:
 	@python3 -m pytest -q model/test_model.py
@@ -194,7 +210,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-floorplan model-test signoff-function signoff-early picture ci
+.PHONY: check-floorplan check-final model-test signoff-function signoff-early picture ci
 
 versions:
 	@$(tool_versions)
@@ -202,5 +218,5 @@ versions:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn global_place place cts route final gds ci-flow equiv versions clean FORCE
+.PHONY: synth floorplan pdn global_place place cts route eco final gds ci-flow equiv versions clean FORCE
 .PRECIOUS: $(BUILD)/%.hash $(BUILD)/%.odb

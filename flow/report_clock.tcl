@@ -1,7 +1,11 @@
-# Insertion delay of core_clk at the slow corner, from the core_clk pin to
-# every register, latch and macro clock pin, root gates and clock mux
-# included. Test mode is held off for the report alone, so that each sink
-# shows its functional clock.
+# Insertion delay of core_clk, from the core_clk pin to every register,
+# latch and macro clock pin, root gates and clock mux included. Test mode is
+# held off for the report alone, so that each sink shows its functional
+# clock. With two corners loaded, late arrivals are the slow corner's.
+if {![info exists clock_report]} {
+  set clock_report clock_core_clk
+  set clock_report_title "core_clk tree at the slow corner, propagated, placement wires"
+}
 
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
@@ -23,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 unset_case_analysis [get_ports test_mode]
 
-set report [open $build/reports/clock_core_clk.rpt w]
+set report [open $build/reports/$clock_report.rpt w]
 if {[llength $sinks] == 0} {
   puts $report "no core_clk sinks found"
   close $report
@@ -46,7 +50,7 @@ foreach sink $sinks {
   }
 }
 
-puts $report "core_clk tree at the slow corner, propagated, placement wires, late arrivals with the 5% derate"
+puts $report "$clock_report_title, late arrivals with the 5% derate"
 puts $report ""
 puts $report [format "%-30s %10d" "register and latch sinks" $register_count]
 puts $report [format "%-30s %10d" "macro sinks" [llength $macro_arrivals]]

@@ -1,0 +1,77 @@
+# HAND-OFF VIEWS
+# Read after the stage inputs of the Makefile, since the targets below name
+# BUILD, DESIGN_TOP and FLOW_COMMON.
+VIEWS        := $(BUILD)/views
+VIEW_SCRIPT  := flow/views.tcl
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+VIEW_MODE_CORNER := ss
+VIEW_SDCS    := $(wildcard constraints/*.sdc)
+
+VIEW_LEF     := $(VIEWS)/$(DESIGN_TOP).lef
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
+VIEW_MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
+
+# The timing models are timed in mode func without set_driving_cell, since
+# the driver's delay would go into every input arc. A copy of the constraints
+# under the build folder leaves those lines out, and the committed files stay
+# as sign-off reads them.
+MODEL_SDC_DIR := $(VIEWS)/constraints
+MODEL_SDC     := $(MODEL_SDC_DIR)/mrc_func.sdc
+
+# STAGE INPUTS
+views_lef_inputs    = $(BUILD)/final.odb $(VIEW_SCRIPT) $(FLOW_COMMON)
+views_corner_inputs = $(BUILD)/final.odb $(VIEW_SDCS) $(VIEW_SCRIPT) $(FLOW_COMMON)
+views_mode_inputs   = $(BUILD)/final.odb $(VIEWS)/$(DESIGN_TOP)_$(VIEW_MODE_CORNER).spef $(VIEW_SDCS) $(VIEW_SCRIPT) $(FLOW_COMMON)
+$(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_inputs = $$(views_corner_inputs)))
+$(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_settings = $(DESIGN_TOP) $(corner)))
+$(foreach mode,$(VIEW_MODES),$(eval views_$(mode)_inputs = $$(views_mode_inputs)))
+$(foreach mode,$(VIEW_MODES),$(eval views_$(mode)_settings = $(DESIGN_TOP) $(mode)))
+views_lef_settings  = $(DESIGN_TOP)
+
+$(foreach name,lef $(VIEW_CORNERS) $(VIEW_MODES),$(BUILD)/views_$(name).hash): $(BUILD)/final.odb
+$(foreach mode,$(VIEW_MODES),$(BUILD)/views_$(mode).hash): $(VIEWS)/$(DESIGN_TOP)_$(VIEW_MODE_CORNER).spef
+
+# RULES
+views: $(BUILD)/views.pass $(VIEW_SPEFS) $(VIEW_MODE_SDCS) $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).gds
+
+$(VIEW_LEF): $(BUILD)/views_lef.hash
+	@echo "views: abstract"
+	@VIEW_KIND=lef $(call run_layout,$(VIEW_SCRIPT)) > $(BUILD)/logs/views_lef.log 2>&1 || { tail -20 $(BUILD)/logs/views_lef.log; exit 1; }
+
+$(MODEL_SDC): $(VIEW_SDCS)
+	@mkdir -p $(@D)
+	@for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file) || exit 1; done
+	@if grep -n set_driving_cell $(@D)/*.sdc; then echo "views: set_driving_cell left in $(@D)"; rm -f $@; exit 1; fi
+
+# One session for each corner, with that corner's libraries alone
+$(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEWS)/$(DESIGN_TOP)_%.spef: $(BUILD)/views_%.hash $(MODEL_SDC)
+	@echo "views: $* corner"
+	@VIEW_KIND=corner FLOW_CORNER=$* VIEW_SDC=$(MODEL_SDC) $(call run_layout,$(VIEW_SCRIPT)) > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+# The reference pins of the port delays are chosen on the slow corner.
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/views_%.hash
+	@echo "views: $* constraints"
+	@VIEW_KIND=sdc VIEW_MODE=$* FLOW_CORNER=$(VIEW_MODE_CORNER) VIEW_SDC=constraints/mrc_$*.sdc $(call run_layout,$(VIEW_SCRIPT)) > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+
+$(BUILD)/views.pass: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SCRIPT)
+	@echo "views: reading back the abstract and the timing models"
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(BUILD)/logs/views_check_$$corner.log; \
+	  VIEW_KIND=check FLOW_CORNER=$$corner $(call run_layout,$(VIEW_SCRIPT)) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^views:' $$log; \
+	done
+	@touch $@
+
+# final.tcl writes the netlist beside the database, without tap and fill cells.
+$(VIEWS)/$(DESIGN_TOP).v: $(BUILD)/final.odb
+	@test -s $(BUILD)/final.v || { echo "views: $(BUILD)/final.v is missing or empty"; exit 1; }
+	@mkdir -p $(@D)
+	@cp $(BUILD)/final.v $@
+
+$(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	@cp $< $@
+
+.PHONY: views
