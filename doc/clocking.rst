@@ -101,6 +101,10 @@ the trunk's delay. Four or five SLVT repeater stages (``BUFx12``, ``BUFx8``) of
 - The tree builder aims at 60 ps of skew. The other 20 ps are left for the
   macro clock pins, which are hung on copies of their nearest leaf drivers
   after the tree is built, and for the always-on branch.
+- A macro more than 40 um from every leaf net (the south-east macros of
+  record bank 2, where no registers sit) is fed from the net one level up,
+  through one driver beside that net and one beside the macro. The skipped
+  level pays for the second driver and the long wire.
 - A trial tree is built at the first floorplan, before the outline is frozen.
 
 Advance enable gates
@@ -168,8 +172,13 @@ to about 1.2 ns, far longer than the receive clock path. It is the +-50 ps
 target and the 40 ps lane spread that bind, and they are met by matching, not
 by slack.
 
-- The 13 lane delays are alike in cells and are placed in one column at the
-  west pins, with equal wire lengths from pin to delay and from delay to flop.
+- Each lane delay is a chain of ``BUFx4`` SLVT cells, the tree's own buffer
+  type, between the lane's port buffer and its two capture flops. The clock
+  tree stage measures every lane at SS and sizes its chain in whole cells of
+  about 24 ps. Eight cells match the 180 ps of the pin, mux, root gate and
+  tree. Later repairs leave the chains alone.
+- Each falling-edge capture flop is placed beside its rising-edge twin, so
+  that both see the same lane wire.
 - The mux and the gate have different rise and fall delays, so the figure is
   taken for each edge. The falling edge captures in ``SDFL`` flops.
 
@@ -193,7 +202,8 @@ of another.
   so the flow stops if it ever occurs.
 - No chain ends on the first stage of a synchronizer.
 - The reset synchronizers' flops have an asynchronous reset and stay out of the
-  chains. In test mode the reset pins drive their domains directly.
+  chains. The scan step lists the six of them in ``scan_excluded.tsv`` among
+  the build's reports. In test mode the reset pins drive their domains directly.
 
 Modes
 -----

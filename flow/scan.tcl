@@ -29,19 +29,22 @@ proc scan_excluded {name} {
 # The scan twin has the pins of the plain flop plus SI and SE, which a master
 # swap in place does not allow. Each flop is rebuilt under its own name.
 proc swap_scan_flops {} {
-  global scan_flop_map
+  global scan_flop_map build
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [scan_enable_net]
   set swapped 0
-  set excluded 0
+  set excluded {}
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> cell suffix]} { continue }
-    if {![dict exists $scan_flop_map $cell]} { continue }
     set name [$inst getName]
+    if {![dict exists $scan_flop_map $cell]} {
+      if {[string match DFF* $cell]} { lappend excluded [list $name $master_name] }
+      continue
+    }
     if {[scan_excluded $name]} {
-      incr excluded
+      lappend excluded [list $name $master_name]
       continue
     }
     set scan_master [$db findMaster [dict get $scan_flop_map $cell]$suffix]
@@ -62,7 +65,13 @@ proc swap_scan_flops {} {
     [$scan_inst findITerm SE] connect $enable
     incr swapped
   }
-  puts "scan: $swapped flops swapped to scan flops, $excluded excluded"
+  # Flops left out of the chains, such as the reset synchronizers' flops with
+  # their asynchronous reset, are listed for the test program.
+  set report [open $build/reports/scan_excluded.tsv w]
+  puts $report "instance\tcell"
+  foreach entry [lsort -index 0 $excluded] { puts $report [join $entry \t] }
+  close $report
+  puts "scan: $swapped flops swapped to scan flops, [llength $excluded] left out"
   if {$swapped == 0} {
     error "scan: no flop was swapped"
   }
