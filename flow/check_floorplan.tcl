@@ -198,8 +198,8 @@ if {$stage eq "floorplan"} {
 # Each chain is traced from its scan_in port through scan inputs, lockup
 # latches and buffers to its scan_out port.
 # The next chain element after a net: a scan input, a lockup latch or the
-# chain's scan_out port, searched through buffers and inverters that timing
-# repair may have put on the path.
+# chain's scan_out port, searched through buffers and inverters, clock
+# inverters among them, that timing repair may have put on the path.
 proc next_element {net port_name} {
   set nets [list $net]
   for {set depth 0} {$depth < 40 && [llength $nets] > 0} {incr depth} {
@@ -214,7 +214,7 @@ proc next_element {net port_name} {
         set master [[[$iterm getInst] getMaster] getName]
         if {$pin eq "SI"} { return [list flop [$iterm getInst]] }
         if {[string match DLL* $master] && $pin eq "D"} { return [list latch [$iterm getInst]] }
-        if {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
           set output [[$iterm getInst] findITerm Y]
           if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend further [$output getNet] }
         }
