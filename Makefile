@@ -85,6 +85,7 @@ gds_settings        = $(DESIGN_TOP) $(GDS_EMPTY)
 equiv_settings      = $(DESIGN_TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(EQUIV_CLOCKS) $(SCAN_ENABLE) $(SCAN_OUTPUTS)
 
 include flow/views.mk
+include flow/idle.mk
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -189,6 +190,19 @@ SIGNOFF_OUT    := build/signoff
 signoff-function:
 	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# The whole sign-off on a clean build: layout to GDS with its ECO stage, the
+# command in both modes at every corner, and the project's own checks of what
+# the command does not measure. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mrc || status=1; \
+	for check in check-final sim-scan sim-reset idle-ratio; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
 signoff-early: $(BUILD)/global_place.odb
 	@signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/global_place.def --out $(SIGNOFF_OUT)/early
 
@@ -210,7 +224,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-floorplan check-final model-test signoff-function signoff-early picture ci
+.PHONY: check-floorplan check-final model-test signoff signoff-function signoff-early picture ci
 
 versions:
 	@$(tool_versions)
