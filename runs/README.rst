@@ -87,6 +87,39 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - not run
      - 47,299
      - 7,159
+   * - `r08 <r08-lanes-and-macro-clocks.rst>`_
+     - 2c15628, flow of d0a383a
+     - routed with ECO, GDS, final checks (flow only)
+     - +11.7 (flow, SS, extracted)
+     - 0
+     - +11.7
+     - +4.8 ps (flow, FF, after the ECO)
+     - 0
+     - 0 (router)
+     - 47,508
+     - 7,177
+   * - `r09 <r09-signoff.rst>`_
+     - 2c15628, flow d0a383a
+     - routed with ECO, GDS, whole sign-off
+     - +25.9 (sign-off, worst of all)
+     - 0
+     - +25.9
+     - +3.5 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 47,508
+     - 7,177
+   * - `r10 <r10-signoff-pass.rst>`_
+     - 2c15628, flow a381e05
+     - routed with ECO, GDS, whole sign-off: SIGNOFF PASS
+     - +25.9 (sign-off, worst of all)
+     - 0
+     - +25.9
+     - +3.5 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 47,508
+     - 7,177
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

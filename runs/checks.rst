@@ -61,3 +61,35 @@ repository.
        wrong ``dec_first`` or ignores ``hready``, and case files with one
        beat, coefficient or length changed
      - ``BENCH FAIL`` in the targeted run each time
+   * - floorplan rules, chain trace (``make check-floorplan``)
+     - no bad input: CI failed it on a good design, whose chain 0 began
+       with a pair of clock inverters that the trace did not follow
+     - ``chain 0 stops after 0 flops before scan_out[0]``. The trace now
+       follows clock inverters, and all 16 chains pass
+   * - final checks (``make check-final``)
+     - the layout of the flow of d91ec26 (no lane delays); a copy of the
+       final database with eight BUFx2 cells ahead of one bank 2 macro's
+       clock pin; a copy with 15,000 LVT cells swapped to SLVT; the build
+       of r08 before the capture flops were paired
+     - ``lane_offset at ss: FAIL: rx_data[0] max rise rise offset -177.7 ps``
+       (and -107.7 ps at FF); ``clock_insertion at ss: FAIL: insertion
+       519.0 ps`` with ``clock_skew`` failing at SS (235.5 ps) and FF
+       (134.6 ps); ``slvt_share at ss: FAIL: 15616 SLVT cells of 47508,
+       32.9 %``; ``lane_spread at ss: FAIL: lanes spread over 58.2 ps``.
+       Each exited 1
+   * - idle ratio (``make idle-ratio``)
+     - a copy of the final netlist with both root gates' enables tied to 1;
+       the core gate alone; the rx gate alone; a missing workload activity
+       file; a wrong activity scope; an idle activity file without its cell
+       entries
+     - ``idle_ratio 25.05``, ``FAIL, ratio 25.05% above 15%``; 23.24%,
+       FAIL; 4.76%, which passes (listed in the verification notes);
+       ``FAIL, missing or empty``; ``FAIL, idle: read_saif with scope ...
+       stopped``; ``FAIL, idle: 0.08% of pins annotated, below 99%``
+   * - hand-off views (``make views``)
+     - a truncated and a missing final database, a broken path in the
+       copied constraints, a truncated abstract, and a timing model with
+       the pin ``irq`` removed
+     - the router's read errors for the database and the abstract, the
+       constraint file's missing source, and ``views: the pins of
+       mrc_ff.lib differ from those of mrc.lef``; make failed each time
