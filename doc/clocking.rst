@@ -94,8 +94,11 @@ the trunk's delay. Four or five SLVT repeater stages (``BUFx12``, ``BUFx8``) of
 35 to 40 ps each make the 170 ps. An LVT tree on M5 was estimated at
 360 to 415 ps in all (the design review, R5).
 
-- The trunk and the first split levels are placed by script on M6 and M7, and
-  the tree builder does the rest.
+- The plan placed the trunk and the first split levels by script on M6 and
+  M7. The tree builder's own tree, with its wires estimated on M5, met the
+  insertion and skew limits on extracted wires (325.3 ps and 41.8 ps at SS,
+  runs r09), so that script was not written and the builder makes the whole
+  tree.
 - Clock buffers may be SLVT. They are a few hundred cells against the 28%
   allowance.
 - The tree builder aims at 60 ps of skew. The other 20 ps are left for the

@@ -65,11 +65,12 @@ model test or flow report. A second reading of the plan later added S1 to S4.
        SS with an LVT tree on M5, against 350 ps.
      - high
      - Segment budget (root 70, trunk 170, last levels 40, margin 70 ps),
-       trunk and first splits placed by script on M6 and M7, SLVT clock
-       buffers allowed, no registers at the far ends of the outer channels,
-       and a trial tree at the first floorplan.
+       SLVT clock buffers allowed, no registers at the far ends of the outer
+       channels, macros far from every leaf fed one tree level up, and a
+       trial tree at the first floorplan. The scripted trunk on M6 and M7
+       proved unnecessary.
      - Own clock report: insertion at SS from the core_clk pin to every sink,
-       from the trial tree on
+       from the trial tree on; ``make check-final`` on extracted wires
    * - R6
      - Configuration could change under a running core: two writes just after
        START are accepted before busy crosses back, and ``hresetn`` in

@@ -273,6 +273,6 @@ Routing layers
 --------------
 
 The block uses M1 to M7 and nothing above. M1 carries the cell pins and the
-rails. The router routes signals on M2 to M7 and the clock on M4 to M7, with
-the core trunk on M6 and M7. Pins are on M4 (west and east) and M5 (north and
+rails. The router routes signals on M2 to M7 and the clock on M4 to M7.
+Pins are on M4 (west and east) and M5 (north and
 south), and the supply straps are on M5, M6 and M7.
