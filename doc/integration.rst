@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``mrc`` is delivered as one flat hard block with its 24 SRAM macros inside.
-Its planned size is 353.38 x 222.48 um, and it is fixed at RTL freeze. The
+Its die is 347.27 x 218.70 um (runs r10). The
 receive interface is on the west edge, the AHB port on the north edge, the
 decoder link on the east edge, and the core clock, the core reset and the test
 ports on the south edge. The pins of each edge are listed in the floorplan and power
@@ -120,8 +120,9 @@ Port timing
 Every input is taken as driven by a ``BUFx4`` LVT cell, and every output as
 loaded with 10 fF. The AHB and decoder budgets are referenced to the clock at
 the block's registers, so the SoC balances its own trees to those registers.
-Their ``core_clk`` insertion is at most 350 ps, and the block's Liberty view
-will carry the insertion of each clock.
+Their ``core_clk`` insertion is at most 350 ps (325.3 ps at SS in run r10),
+and the block's timing models carry the insertion of each clock in their
+arcs.
 
 Power and IR drop
 -----------------
@@ -140,37 +141,45 @@ the floorplan and power plan, IR budget.
 Hand-off views
 --------------
 
+``make views`` writes every view into ``build/mrc/views/`` from the routed
+database. Each corner's timing model and SPEF come from a session that has
+that corner's libraries alone, since with several corners loaded the fast
+model would take the slow clock-to-output.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - make target
-     - state
-   * - synthesized netlist, before scan and layout
-     - ``make synth``
-     - builds ``build/mrc/synth.v``
-   * - placed and clock-tree databases
-     - ``make place``, ``make cts``
-     - working databases, not hand-off views
-   * - final netlist
-     -
-     - planned
+     - file
+     - notes
    * - GDS
-     -
-     - planned
-   * - LEF
-     -
-     - planned
-   * - Liberty, one per corner (SS, FF)
-     -
-     - planned
-   * - SPEF, one per corner
-     -
-     - planned
+     - ``mrc.gds``
+     - SRAM macros are empty cells, taken as their LEF pins
+   * - LEF abstract
+     - ``mrc.lef``
+     - blocks M1 to M7 over the whole die, so the SoC routes over the block
+       on M8 and M9 only
+   * - final netlist
+     - ``mrc.v``
+     - without tap and fill cells
+   * - timing models, SS, TT and FF
+     - ``mrc_ss.lib``, ``mrc_tt.lib``, ``mrc_ff.lib``
+     - mode func on the corner's own extraction, from constraints without
+       ``set_driving_cell``
+   * - SPEF, SS, TT and FF
+     - ``mrc_ss.spef``, ``mrc_tt.spef``, ``mrc_ff.spef``
+     - the kit has one set of RC rules, so the three are the same extraction
+       under each corner's name
    * - SDC, modes func and shift
-     -
-     - written by hand in ``constraints/mrc_func.sdc`` and
-       ``constraints/mrc_shift.sdc``, the make target is planned
+     - ``mrc_func.sdc``, ``mrc_shift.sdc``
+     - the modes' constraints as the sign-off reads them, written out on the
+       final database
+
+Note that the timing models leave out the block's 5% OCV derates and the
+wider derates of its SRAM paths. An SoC that times the block from its models
+must apply the derates itself, and it cannot apply the SRAMs' own inside the
+block. Path exceptions given with ``-through`` or ``-to`` are also left out,
+which can make a model tighter than the block. The models hold mode func only.
 
 Firmware sequence
 -----------------
