@@ -120,6 +120,17 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 47,508
      - 7,177
+   * - `r11 <r11-make-signoff.rst>`_
+     - 2c15628, flow f0c829e
+     - ``make signoff`` from a clean clone: SIGNOFF PASS and own checks
+     - +25.9 (sign-off, worst of all)
+     - 0
+     - +25.9
+     - +3.5 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 47,508
+     - 7,177
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
