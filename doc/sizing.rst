@@ -150,6 +150,17 @@ write-back) lies outside the figure. The testbench's workload run measured
 18,094 cycles (commit 76d66b4), an upper bound of the figure taken at the
 ports.
 
+Cell count
+----------
+
+The specification plans about 50,000 placed cells. The sign-off limits set
+``cells`` = 100,000, which is not the planned size but the ceiling of the
+size check: the synthesized netlist may reach 1.5 times that figure. It sits
+at twice the plan because synthesis settings alone move the count by half.
+The planned size is held by our own count of placed cells in the routed
+design, which the sign-off command reports as ``placed_cells``. Run r10 had
+42,019 synthesized and 47,508 placed cells, 5% under the plan.
+
 Decision store
 --------------
 
