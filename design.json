@@ -80,6 +80,7 @@
       "+test=core_reset",
       "+test=rx_reset +rx_period_ns=1.62",
       "+test=hreset",
+      "+test=capture_reset",
       "+test=config",
       "+test=sectors +rx_period_ns=1.64",
       "+test=align",

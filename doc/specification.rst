@@ -320,6 +320,40 @@ applied through clock gates. The enable of each of those gates is also forced
 on during a core reset and during an abort, so that every gated register gets
 a clock edge while its clear is asserted.
 
+Root gate latency
+~~~~~~~~~~~~~~~~~
+
+Both gate enables are flops on the ungated clock, so each gate closes a fixed
+number of its own clock edges after its domain goes idle, and stays closed
+through the idle stretch that follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable falls
+     - seen from the ports
+   * - core
+     - on the 17th core_clk edge after the engine goes idle
+     - on the 21st core_clk edge after the hclk edge that sets STATUS.DONE,
+       the 22nd at the latest. After an ``hresetn`` abort, on the 18th edge
+       after ``dec_valid`` falls with the last beat
+   * - rx
+     - on the 4th rx_clk edge after the capture's arm drops
+     - within 14 rx_clk cycles of the edge that ends the captured frame,
+       before STATUS.DONE of that capture is set
+
+After a reset the same counts start once the reset's flush and acknowledge
+handshakes are done. An enable then stays low until the core accepts a
+command, the capture side requests a flush, or ``core_rst_n`` or ``rx_rst_n``
+falls. A RUN opens the core gate alone and a CAPTURE opens both. AHB reads,
+other register writes, refused commands, ``hresetn``, the receive lanes and
+``dec_ready`` leave both gates closed.
+
+A request opens a closed gate on the next edge of its clock. A command that
+finds the core gate closed therefore starts exactly one core_clk cycle later
+than one that finds it open, for example one held open by an rx reset.
+
 Crossings
 ~~~~~~~~~
 
