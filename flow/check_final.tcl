@@ -46,6 +46,7 @@ puts $report [format "%-12s %-5s %-5s %-5s %8s %8s %8s" port analysis edge data 
 set faults {}
 set spreads {}
 set worst 0.0
+set lane_figures [dict create]
 foreach analysis {max min} {
   set groups [dict create]
   foreach entry [lane_offsets $analysis [[lindex [sta::scenes] 0] name]] {
@@ -56,6 +57,7 @@ foreach analysis {max min} {
     }
     set worst [expr {max($worst, abs($offset))}]
     dict lappend groups "$analysis $edge $transition" $offset
+    dict lappend lane_figures $port $edge $offset
   }
   dict for {group offsets} $groups {
     set spread [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]
@@ -65,6 +67,24 @@ foreach analysis {max min} {
 }
 read_sdc $flow_sdc
 close $report
+
+# Each lane's range at its rising-edge and falling-edge flop, over late and
+# early arrivals and both data transitions
+foreach port [lsort -dictionary [dict keys $lane_figures]] {
+  set figures {}
+  set lane_worst 0.0
+  foreach edge {rise fall} {
+    set offsets {}
+    foreach {entry_edge offset} [dict get $lane_figures $port] {
+      if {$entry_edge eq $edge} { lappend offsets $offset }
+    }
+    set low [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    lappend figures [format "%s %.1f to %.1f ps" $edge $low $high]
+    set lane_worst [expr {max($lane_worst, abs($low), abs($high))}]
+  }
+  puts [format "final lane %s at %s: %s, worst %.1f ps" $port $corner [join $figures {, }] $lane_worst]
+}
 verdict lane_offset $faults [format "largest offset %.1f ps, limit %.0f ps" $worst $lane_offset_limit]
 set widest [tcl::mathfunc::max {*}$spreads]
 set faults {}

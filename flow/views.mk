@@ -34,7 +34,7 @@ $(foreach name,lef $(VIEW_CORNERS) $(VIEW_MODES),$(BUILD)/views_$(name).hash): $
 $(foreach mode,$(VIEW_MODES),$(BUILD)/views_$(mode).hash): $(VIEWS)/$(DESIGN_TOP)_$(VIEW_MODE_CORNER).spef
 
 # RULES
-views: $(BUILD)/views.pass $(VIEW_SPEFS) $(VIEW_MODE_SDCS) $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).gds
+views: $(BUILD)/views.pass $(BUILD)/views_parent.pass
 
 $(VIEW_LEF): $(BUILD)/views_lef.hash
 	@echo "views: abstract"
@@ -55,12 +55,42 @@ $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/views_%.hash
 	@echo "views: $* constraints"
 	@VIEW_KIND=sdc VIEW_MODE=$* FLOW_CORNER=$(VIEW_MODE_CORNER) VIEW_SDC=constraints/mrc_$*.sdc $(call run_layout,$(VIEW_SCRIPT)) > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
 
-$(BUILD)/views.pass: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SCRIPT)
-	@echo "views: reading back the abstract and the timing models"
-	@for corner in $(VIEW_CORNERS); do \
-	  log=$(BUILD)/logs/views_check_$$corner.log; \
-	  VIEW_KIND=check FLOW_CORNER=$$corner $(call run_layout,$(VIEW_SCRIPT)) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+# Each timing model with the abstract, and the netlist with each corner's
+# SPEF and the mode's SDC, in a fresh session. The shift SDC is read at the
+# corner that chose its reference pins.
+VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(corner):func) $(VIEW_MODE_CORNER):shift
+$(BUILD)/views.pass: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_MODE_SDCS) $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP).gds $(VIEW_SCRIPT)
+	@echo "views: reading back the abstract, the timing models, the netlist, SPEF and SDC"
+	@for check in $(VIEW_CHECKS); do \
+	  corner=$${check%:*}; mode=$${check#*:}; \
+	  log=$(BUILD)/logs/views_check_$${corner}_$$mode.log; \
+	  VIEW_KIND=check FLOW_CORNER=$$corner VIEW_MODE=$$mode $(call run_layout,$(VIEW_SCRIPT)) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep '^views:' $$log; \
+	done
+	@python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); box = top.dbbox(); \
+	  print(f"views: {sys.argv[1]} read back, top cell {top.name}, {box.width():.3f} x {box.height():.3f} um, {layout.layers()} layers"); \
+	  sys.exit(top.name != sys.argv[2])' $(VIEWS)/$(DESIGN_TOP).gds $(DESIGN_TOP)
+	@touch $@
+
+# PARENT CHECKS
+# The abstract routed in a parent in three modes, and the timing model in a
+# parent against the block's own timing at its ports, one corner a session.
+PARENT_SCRIPT := flow/parent_check.tcl
+PARENT_ROUTES := edge above supply
+PARENT_ROUTE_CORNER := tt
+$(BUILD)/views_parent.pass: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) $(PARENT_SCRIPT) $(FLOW_COMMON)
+	@echo "views: the abstract and the timing models in a parent"
+	@for mode in $(PARENT_ROUTES); do \
+	  log=$(BUILD)/logs/parent_route_$$mode.log; \
+	  PARENT_STEP=route PARENT_ROUTE=$$mode FLOW_CORNER=$(PARENT_ROUTE_CORNER) $(call run_layout,$(PARENT_SCRIPT)) > $$log 2>&1; \
+	  status=$$?; grep '^parent' $$log; test $$status -eq 0 || { tail -5 $$log; exit 1; }; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	  for step in block model; do \
+	    log=$(BUILD)/logs/parent_$${step}_$$corner.log; \
+	    PARENT_STEP=$$step FLOW_CORNER=$$corner $(call run_layout,$(PARENT_SCRIPT)) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  done; \
+	  grep '^parent' $(BUILD)/logs/parent_model_$$corner.log; \
 	done
 	@touch $@
 
@@ -74,4 +104,14 @@ $(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	@cp $< $@
 
-.PHONY: views
+# HAND-OFF NOTE
+# The lane and idle-ratio tables of doc/handoff.rst, from the logs of
+# check-final and idle-ratio. The run and commit are filled in for the
+# release run.
+HANDOFF_RUN    ?= rNN
+HANDOFF_COMMIT ?= 0000000
+handoff:
+	@python3 scripts/handoff_tables.py --logs $(BUILD)/logs --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
+	  --idle-from $(WINDOW_FROM_NS_idle) --workload-from $(WINDOW_FROM_NS_workload) doc/handoff.rst
+
+.PHONY: views handoff
