@@ -193,14 +193,17 @@ signoff-function:
 # The whole sign-off on a clean build: layout to GDS with its ECO stage, the
 # command in both modes at every corner, and the project's own checks of what
 # the command does not measure. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# runs/signoff.csv. The own checks run beside the command, whose log is
+# shown when it ends.
 SIGNOFF_FLAGS ?=
 signoff: gds views
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mrc || status=1; \
+	@status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mrc > $(SIGNOFF_OUT)/mrc.log 2>&1 & command=$$!; \
 	for check in check-final sim-scan sim-reset idle-ratio; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	wait $$command || status=1; \
+	cat $(SIGNOFF_OUT)/mrc.log; \
 	exit $$status
 
 signoff-early: $(BUILD)/global_place.odb

@@ -20,6 +20,17 @@ set_input_delay {*}$scan_reference -min 0 $scan_inputs
 set_output_delay {*}$scan_reference -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[*]}]
 
+# SHIFT PORT BUDGETS
+# Shift mode times the other ports against scan_clk as well, and its budgets
+# reach the host registers about 20 ps earlier than hclk's do. They are added
+# here beside the functional budgets so that hold repair sees both.
+set shift_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready dec_ready rx_data[*] rx_frame}]
+set shift_outputs [get_ports {hrdata[*] hreadyout hresp irq dec_valid dec_sample[*] dec_decision[*] dec_first dec_last}]
+set_input_delay {*}$scan_reference -max 2000 -add_delay $shift_inputs
+set_input_delay {*}$scan_reference -min 0 -add_delay $shift_inputs
+set_output_delay {*}$scan_reference -max 2000 -add_delay $shift_outputs
+set_output_delay {*}$scan_reference -min 0 -add_delay $shift_outputs
+
 # test_mode is static for a whole test. It gets a scan_clk delay only so that the gates' test
 # enables are constrained, with no reference pin because it selects the clock, and its hold
 # checks are cut, since the gating checks inferred at the clock muxes would ask for half a cycle.

@@ -103,7 +103,9 @@ set hold_margin    10.0
 set macro_hold_uncertainty 18.0             ;# clock's 10 ps and 8 ps more, on global routes
 
 # ECO
-set eco_hold_margin 2.0                     ;# ps at FF on extracted wires
+# Sign-off read hold at FF up to 4 ps below the ECO's own figure on the same
+# wires, so the margin is set to leave it 10 ps or more.
+set eco_hold_margin 16.0                    ;# ps at FF on extracted wires
 
 # FILL
 # Fill must match the threshold implant beside it, so both flavours are given.

@@ -153,9 +153,9 @@ estimate_parasitics -placement
 # LANE DELAYS
 # Each rx lane gets a chain of the tree's own buffer type ahead of its two
 # capture flops, as long as the rx clock path at SS, so that data and clock
-# track across corners. All lanes start with the same chain, and a lane whose
-# offset is still more than half a cell off gets one cell more or less. The
-# chains are left alone by every later repair.
+# track across corners. All lanes start with the same chain, which is then
+# set to the length that brings their mean offset nearest zero. The chains
+# are left alone by every later repair.
 source [file join [file dirname [info script]] lanes.tcl]
 set lane_master [[ord::get_db] findMaster $lane_cell]
 
@@ -246,9 +246,17 @@ set cell_delay [expr {($after - $before) / $count}]
 if {$cell_delay < 2.0} {
   error "cts: lane chains of $count cells moved the lanes by [format %.1f [expr {$after - $before}]] ps"
 }
+# Lanes differ by a few ps, so rounding each lane alone split them between
+# two lengths, a whole cell (about 24 ps) apart, whenever the mean fell near
+# half a cell. They share one length, and only a lane more than three
+# quarters of a cell off it gets its own.
+set mean [expr {[tcl::mathop::+ {*}[dict values $averages]] / [llength $ports]}]
+set common [expr {max(1, $count + round(-$mean / $cell_delay))}]
 set counts [dict create]
 foreach port $ports {
-  dict set counts $port [expr {max(1, $count + round(-[dict get $averages $port] / $cell_delay))}]
+  set residual [expr {[dict get $averages $port] + ($common - $count) * $cell_delay}]
+  set own [expr {abs($residual) > 0.75 * $cell_delay ? round(-$residual / $cell_delay) : 0}]
+  dict set counts $port [expr {max(1, $common + $own)}]
   set_lane_chain $port [dict get $counts $port]
 }
 connect_supplies

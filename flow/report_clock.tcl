@@ -25,6 +25,28 @@ foreach inst [$block getInsts] {
     lappend sinks [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] $kind $name]
   }
 }
+
+# CLOCK PATH OF THE LATEST SINK
+# Walked back from the sink through each driver's clock input, so that the
+# insertion splits into pin and mux, root gate, trunk and leaves.
+set clock_path {}
+if {[llength $sinks] > 0} {
+  set pin [get_pins [lindex [lsort -real -index 0 $sinks] end 3]]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} { break }
+    set driver_name [get_full_name $driver]
+    set cell [get_property [get_property $driver instance] ref_name]
+    lappend clock_path [list [get_property $driver arrival_max_rise] $cell $driver_name]
+    set pin {}
+    foreach input [get_pins -quiet -of_objects [get_property $driver instance] -filter "direction == input"] {
+      foreach clock [get_property $input clocks] {
+        if {[get_name $clock] eq "core_clk"} { set pin $input }
+      }
+    }
+    if {$pin eq ""} { break }
+  }
+}
 unset_case_analysis [get_ports test_mode]
 
 set report [open $build/reports/$clock_report.rpt w]
@@ -67,6 +89,10 @@ puts $report ""
 puts $report "latest sinks"
 foreach sink [lrange [lreverse $by_late] 0 9] {
   puts $report [format "  %8.1f ps  %-8s %s" [lindex $sink 0] [lindex $sink 2] [lindex $sink 3]]
+}
+puts $report "clock path of the latest sink, arrival at each driver's output"
+foreach step [lreverse $clock_path] {
+  puts $report [format "  %8.1f ps  %-24s %s" {*}$step]
 }
 puts $report "earliest sinks"
 foreach sink [lrange $by_late 0 9] {
