@@ -71,14 +71,14 @@ reason = "the sequencer's copy registers sit behind its copy clock gate, which o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.g_coef[*].coef_value"]
+from = ["coef_init"]
 to = ["u_adapt.accumulator", "u_adapt.copy0", "u_adapt.copy1"]
 reason = "the initial coefficients (coef_init) are loaded only by the coefficient load of an accepted RUN, and the AHB side refuses COEF writes from the command write until done"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_sequencer.result_length", "u_sequencer.result_overrun", "u_sequencer.result_capture_err", "u_sequencer.result_offset0", "u_sequencer.result_offset2", "u_adapt.accumulator"]
-to = ["u_regs.length", "u_regs.overrun", "u_regs.capture_err", "u_regs.offset0", "u_regs.offset2", "u_regs.g_coef[*].coef_value"]
+to = ["u_regs.length", "u_regs.overrun", "u_regs.capture_err", "u_regs.offset0", "u_regs.offset2", "coef_init"]
 reason = "results and adapted coefficients are copied into hclk registers under the synchronized done event, while the core holds them still"
 
 [[crossing]]
@@ -124,11 +124,3 @@ reason = "lockup latches between chain segments of different clocks or edges hol
 workload = "test=workload"
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram_256x64 = 1.5
-
-# Synthesis names the bits of a multi-dimensional register array differently
-# from the RTL reader, so these arrays do not pair by name in the RTL check.
-# The equivalence proof of the placed netlist (make equiv) pairs them by
-# behaviour and proves them.
-[[retimed]]
-registers = ["u_adapt.accumulator*", "u_adapt.copy0*", "u_adapt.copy1*", "u_adapt.delta*", "u_equalizer.window*", "u_equalizer.record_sum0*", "u_equalizer.record_sum1*", "u_equalizer.rounded0*", "u_equalizer.rounded1*", "u_regs.g_coef*"]
-reason = "multi-dimensional arrays are named bit by bit differently by synthesis and the RTL reader; the equivalence checker proves them by behaviour"
