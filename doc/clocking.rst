@@ -66,39 +66,50 @@ included. The tree runs from the ``core_clk`` pin at the south center to the
 root gate at the die center (111 um), then to the farthest core corner
 (175 + 109 = 284 um), about 395 um in all.
 
+The plan placed a trunk and the first split levels by script on M6 and M7,
+with this budget at SS: 70 ps for the pin, the scan mux and the root gate,
+170 ps for the trunk, 40 ps for the last levels and 70 ps of margin. On M6,
+100 um of wire is about 1.2 kOhm and 18 fF by the kit's layer values, so the
+repeaters set the trunk's delay. An LVT tree on M5 was estimated at 360 to
+415 ps in all (the design review, R5).
+
+The tree as built is the tree builder's own, below the root gate, with its
+wires estimated on M5 and routed on the clock layers. It met both limits on
+extracted wires, so the scripted trunk was not written. The table splits the
+insertion of the latest sink in run r13 (a record bank 1 macro's clock pin,
+late arrivals at SS with the 5% derate), as ``make check-final`` prints it.
+
 .. list-table::
    :header-rows: 1
 
    * - segment
-     - budget at SS (ps)
-     - basis
-   * - pin, scan mux and root gate
-     - 70
-     - planned
-   * - trunk, about 395 um on M6 and M7
-     - 170
-     - planned
-   * - last levels to the sinks
-     - 40
-     - planned
-   * - margin for branching and derate
-     - 70
-     - planned
-   * - total
-     - 350
-     - limit
+     - cells
+     - arrival at its end (ps)
+     - share (ps)
+   * - pin buffer and scan mux
+     - ``BUFx12``, ``AO22x2``
+     - 71.0
+     - 71.0
+   * - root gate
+     - ``ICGx2``
+     - 100.5
+     - 29.5
+   * - trunk, four levels to the leaf driver
+     - ``BUFx12``
+     - 236.3
+     - 135.8
+   * - last levels: a branch buffer and the macro's own driver
+     - ``BUFx4``, ``BUFx12``
+     - 324.2
+     - 87.9
+   * - wire to the macro's clock pin
+     -
+     - 329.1
+     - 4.9
 
-On M6, 100 um of wire is about 1.2 kOhm and 18 fF by the kit's layer values,
-so a 100 um segment adds only about 10 ps of wire delay and the repeaters set
-the trunk's delay. Four or five SLVT repeater stages (``BUFx12``, ``BUFx8``) of
-35 to 40 ps each make the 170 ps. An LVT tree on M5 was estimated at
-360 to 415 ps in all (the design review, R5).
+The earliest sink sees 293.8 ps, so the skew is 35.3 ps at SS, and 22.6 ps
+at FF. The macros take 305.3 to 329.1 ps, the latest of all sinks.
 
-- The plan placed the trunk and the first split levels by script on M6 and
-  M7. The tree builder's own tree, with its wires estimated on M5, met the
-  insertion and skew limits on extracted wires (325.3 ps and 41.8 ps at SS,
-  runs r09), so that script was not written and the builder makes the whole
-  tree.
 - Clock buffers may be SLVT. They are a few hundred cells against the 28%
   allowance.
 - The tree builder aims at 60 ps of skew. The other 20 ps are left for the
