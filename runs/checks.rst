@@ -93,3 +93,47 @@ repository.
      - the router's read errors for the database and the abstract, the
        constraint file's missing source, and ``views: the pins of
        mrc_ff.lib differ from those of mrc.lef``; make failed each time
+   * - register names in synthesis (``make synth``)
+     - a scratch netlist with one accumulator bit missing, and one with a
+       window element outside the array
+     - ``register names: 479 register bits of u_adapt.accumulator in the
+       netlist, 480 expected`` and ``... u_equalizer.window[0][17][0] is
+       outside 3 17 x 6``; synthesis stopped
+   * - element names for the equivalence checker (``make equiv``)
+     - a name list with one line more than the netlist holds
+     - ``2238 of 2239 registers given their element names back``, exit 1
+   * - hand-off views read back (``make views``)
+     - the abstract that blocked M1 to M7 over the whole die
+     - ``obstructions of mrc.lef cover 234 pin shapes``, and the parent's
+       route from above left no signal pin open; make failed
+   * - parent timing of the models (``make views``)
+     - the block's port figures with one port removed, and with one port
+       left untimed
+     - ``ports ... differ`` and ``timed on one side only at dec_valid``,
+       exit 1
+   * - hand-off tables (``make handoff``)
+     - the check-final log with one lane removed, with a garbled line, with
+       a failed lane check, and a missing idle-ratio log
+     - ``no figures for rx_data[7]``, ``unparsed line: ...``, ``the check
+       failed`` and ``missing or empty``; exit 1 each time and
+       ``doc/handoff.rst`` unchanged
+   * - root gate latency (testbench, ``rx_reset`` run)
+     - a scratch RTL copy with ``core_gate_enable`` held at 1
+     - ``core gate wake ... 70 core_clk cycles from CMD to the first beat,
+       70 with the gate held open``, and the run failed
+   * - reset during a capture (testbench, ``capture_reset`` run)
+     - scratch RTL copies with the capture error flag held at 0 and with
+       ``capture_abort`` held at 0
+     - ``STATUS 0x00000012`` at all three flush points, and ``capture armed
+       mid-frame waits for the next frame``; the run failed
+   * - generated cases ``align_near``, ``ties`` and ``rail`` (testbench,
+       ``align`` and ``noiseless`` runs)
+     - scratch RTL copies with the seed 11 and seed 12 mutants applied by
+       hand (``best0`` bit 8, a SAD bit, a quarter-square entry, bit 14 of
+       the packer count, the negative saturation value)
+     - ``beat 0 (pass 1, n 0) is 0x9fe00, expected 0x9ff00``, ``... is
+       0xb0000, expected 0x80000``, ``LEN1 0x000001fc: reads 0x000041fc``
+       and ``0x100 reads 0xffff8001, expected 0xffff8000``; each run failed
+   * - model test of the ``rail`` case (``make model-test``)
+     - the case generated with STEP 4 in place of 0
+     - 0 of 30 accumulators on the rail, and the test failed
