@@ -75,7 +75,8 @@ place_inputs        = $(BUILD)/global_place.odb $(FLOW_SDC) flow/place.tcl $(FLO
 cts_inputs          = $(BUILD)/place.odb $(FLOW_SDC) flow/cts.tcl flow/report_clock.tcl $(FLOW_COMMON)
 route_inputs        = $(BUILD)/cts.odb $(FLOW_SDC) flow/route.tcl $(FLOW_COMMON)
 eco_inputs          = $(BUILD)/route.odb $(FLOW_SDC) flow/eco.tcl $(FLOW_COMMON)
-final_inputs        = $(BUILD)/eco.odb $(FLOW_SDC) flow/final.tcl $(FLOW_COMMON)
+eco_fix_inputs      = $(BUILD)/eco.odb $(FLOW_SDC) flow/eco_fix.tcl flow/eco.tcl $(FLOW_COMMON)
+final_inputs        = $(BUILD)/eco_fix.odb $(FLOW_SDC) flow/final.tcl $(FLOW_COMMON)
 gds_inputs          = $(BUILD)/final.def $(GDS_SCRIPT) $(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS)
 netlist_inputs      = $(BUILD)/$(EQUIV_STAGE).odb flow/write_netlist.tcl $(FLOW_COMMON)
 equiv_inputs        = $(BUILD)/$(EQUIV_STAGE).v $(BUILD)/synth.v $(RTL_FILES) $(EQUIV_JOB) tools/equiv.mk
@@ -101,7 +102,8 @@ $(BUILD)/place.hash: $(BUILD)/global_place.odb
 $(BUILD)/cts.hash: $(BUILD)/place.odb
 $(BUILD)/route.hash: $(BUILD)/cts.odb
 $(BUILD)/eco.hash: $(BUILD)/route.odb
-$(BUILD)/final.hash: $(BUILD)/eco.odb
+$(BUILD)/eco_fix.hash: $(BUILD)/eco.odb
+$(BUILD)/final.hash: $(BUILD)/eco_fix.odb
 $(BUILD)/gds.hash: $(BUILD)/final.odb
 $(BUILD)/netlist.hash: $(BUILD)/$(EQUIV_STAGE).odb
 $(BUILD)/equiv.hash: $(BUILD)/$(EQUIV_STAGE).v
@@ -115,6 +117,7 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco_fix: $(BUILD)/eco_fix.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -235,5 +238,5 @@ versions:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn global_place place cts route eco final gds ci-flow equiv versions clean FORCE
+.PHONY: synth floorplan pdn global_place place cts route eco eco_fix final gds ci-flow equiv versions clean FORCE
 .PRECIOUS: $(BUILD)/%.hash $(BUILD)/%.odb

@@ -106,6 +106,7 @@ set macro_hold_uncertainty 18.0             ;# clock's 10 ps and 8 ps more, on g
 # Sign-off read hold at FF up to 4 ps below the ECO's own figure on the same
 # wires, so the margin is set to leave it 10 ps or more.
 set eco_hold_margin 16.0                    ;# ps at FF on extracted wires
+set eco_electrical_margin 5                 ;# percent of the slew and capacitance limits
 
 # FILL
 # Fill must match the threshold implant beside it, so both flavours are given.

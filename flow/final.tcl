@@ -2,7 +2,7 @@ set with_hold_corner 1
 set clock_tree_built 1
 source [file join [file dirname [info script]] lib.tcl]
 
-load_design eco
+load_design eco_fix
 
 # FILL
 filler_placement $fill_cells
