@@ -131,6 +131,28 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 47,508
      - 7,177
+   * - `r12 <r12-hold-margin-and-lanes.rst>`_
+     - 2c15628, flow 02f2de2, synthesis names 904fb08
+     - four builds to GDS, sign-off timing (``--only slack``)
+     - +18.2 (sign-off, worst of all, main2)
+     - 0
+     - +18.2
+     - +13.3 ps (sign-off, worst of all, main2)
+     - 0
+     - 0 (router)
+     - 50,168
+     - 7,318
+   * - `r13 <r13-signoff-slew-miss.rst>`_
+     - 2c15628, a90be51
+     - whole sign-off with ``--record``: one slew miss, SIGNOFF FAIL
+     - +18.2 (sign-off, worst of all)
+     - 0
+     - +18.2
+     - +13.3 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 50,168
+     - 7,318
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

@@ -137,3 +137,8 @@ repository.
    * - model test of the ``rail`` case (``make model-test``)
      - the case generated with STEP 4 in place of 0
      - 0 of 30 accumulators on the rail, and the test failed
+   * - ECO's last round (``make gds``, stage ``eco_fix``)
+     - a copy of the flow SDC that limits the slew at ``hrdata[0]`` to 1 ps
+     - ``eco: ... 1 slew and capacitance violations after`` and ``eco: the
+       database still misses setup, hold, slew or capacitance, or has router
+       violations``, exit 1
