@@ -76,8 +76,9 @@ repeaters set the trunk's delay. An LVT tree on M5 was estimated at 360 to
 The tree as built is the tree builder's own, below the root gate, with its
 wires estimated on M5 and routed on the clock layers. It met both limits on
 extracted wires, so the scripted trunk was not written. The table splits the
-insertion of the latest sink in run r13 (a record bank 1 macro's clock pin,
-late arrivals at SS with the 5% derate), as ``make check-final`` prints it.
+insertion of the latest sink on the layout of run r14 (a record bank 1
+macro's clock pin, late arrivals at SS with the 5% derate), as ``make
+check-final`` prints it.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +108,7 @@ late arrivals at SS with the 5% derate), as ``make check-final`` prints it.
      - 329.1
      - 4.9
 
-The earliest sink sees 293.8 ps, so the skew is 35.3 ps at SS, and 22.6 ps
+The earliest sink sees 293.8 ps, so the skew is 35.3 ps at SS, and 22.3 ps
 at FF. The macros take 305.3 to 329.1 ps, the latest of all sinks.
 
 - Clock buffers may be SLVT. They are a few hundred cells against the 28%

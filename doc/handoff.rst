@@ -11,24 +11,28 @@ and port budgets are given in the integration notes
 Sign-off
 --------
 
-The sign-off command's whole run of ``make signoff`` on a clean clone of
-f0c829e (run r11) ended SIGNOFF PASS in both modes, func and shift, at SS,
-TT and FF, and the project's own checks passed on the same build. Its figures
-equal those of run r10 (commit a381e05). The thinnest margins are hold at FF,
-+3.5 ps in shift and +5.7 ps in func, and setup at SS, +25.9 ps in func.
-Paths through the SRAM macros, the power and the IR drop rest on the macros'
-typical-only views and are estimates. For the release run, the run and commit
-above are replaced, and the tables below are regenerated with
-``make handoff HANDOFF_RUN=... HANDOFF_COMMIT=...``.
+The sign-off command's whole run on a clean clone of commit ccb8b24 (run
+r14), whose flow built the layout, ended SIGNOFF PASS with all 28 applicable
+checks passed. Every timing and electrical item passed in both modes, func
+and shift, at SS, TT and FF, and ``make check-final``, ``make idle-ratio``
+and ``make views`` passed on the same layout. The release run, ``make
+signoff`` with the release bars on a clean clone of the release commit, is
+recorded in ``runs/``.
 
-The tables below are written by ``scripts/handoff_tables.py`` from the logs
-of ``make check-final`` and ``make idle-ratio``. The script stops with an
-error on a missing log, a missing lane or a line it cannot read, and leaves
-this file unchanged.
+The thinnest margins are hold at FF, +12.8 ps in both modes, and setup at
+SS, +18.2 ps in func (r14). Paths through the SRAM macros, the power
+(137.2 mW on the workload at TT) and the IR drop (0.64% on VSS) rest on the
+macros' typical-only views and are estimates.
+
+The tables below hold the figures of ``make check-final`` and ``make
+idle-ratio`` on the layout of r14. They are written from those logs by
+``scripts/handoff_tables.py`` (``make handoff HANDOFF_RUN=...
+HANDOFF_COMMIT=...``). The script stops with an error on a missing log, a
+missing lane or a line it cannot read, and leaves this file unchanged.
 
 .. generated tables begin
 
-Figures of run rNN, commit 0000000.
+Figures of run r14, commit ccb8b24.
 
 Receive lanes
 ~~~~~~~~~~~~~
@@ -48,110 +52,110 @@ check-final``.
      - FF falling-edge flop
      - FF worst
    * - ``rx_data[0]``
-     - -3.5 to 33.0
-     - -15.5 to 26.4
-     - 33.0
-     - 4.0 to 10.0
-     - 2.4 to 11.0
-     - 11.0
+     - -18.7 to 18.6
+     - -23.7 to 17.7
+     - 23.7
+     - -4.8 to 3.3
+     - -4.6 to 6.0
+     - 6.0
    * - ``rx_data[1]``
-     - -3.8 to 32.6
-     - -15.4 to 26.4
-     - 32.6
-     - 3.8 to 9.7
-     - 2.4 to 11.0
-     - 11.0
+     - -21.5 to 16.3
+     - -21.9 to 18.7
+     - 21.9
+     - -6.5 to 1.8
+     - -3.4 to 6.7
+     - 6.7
    * - ``rx_data[2]``
-     - -2.0 to 34.0
-     - -13.6 to 27.8
-     - 34.0
-     - 4.7 to 10.5
-     - 3.4 to 11.9
-     - 11.9
+     - -12.9 to 22.1
+     - -20.9 to 19.5
+     - 22.1
+     - -1.4 to 5.5
+     - -2.9 to 7.0
+     - 7.0
    * - ``rx_data[3]``
-     - -5.0 to 31.9
-     - -16.8 to 25.7
-     - 31.9
-     - 2.5 to 9.0
-     - 0.7 to 10.2
-     - 10.2
+     - -18.4 to 18.7
+     - -19.8 to 20.4
+     - 20.4
+     - -4.5 to 3.5
+     - -2.3 to 7.6
+     - 7.6
    * - ``rx_data[4]``
-     - -3.5 to 32.8
-     - -15.2 to 26.6
-     - 32.8
-     - 3.9 to 9.8
-     - 2.5 to 11.1
-     - 11.1
+     - -21.2 to 16.6
+     - -22.0 to 18.7
+     - 22.0
+     - -6.1 to 2.1
+     - -3.5 to 6.6
+     - 6.6
    * - ``rx_data[5]``
-     - -6.1 to 31.0
-     - -17.8 to 24.9
-     - 31.0
-     - 2.0 to 8.5
-     - 0.1 to 9.7
-     - 9.7
+     - -19.4 to 18.0
+     - -24.4 to 17.1
+     - 24.4
+     - -5.3 to 2.9
+     - -5.1 to 5.6
+     - 5.6
    * - ``rx_data[6]``
-     - -2.7 to 33.5
-     - -14.6 to 27.1
-     - 33.5
-     - 4.4 to 10.2
-     - 2.7 to 11.3
-     - 11.3
+     - -20.8 to 16.8
+     - -22.0 to 18.5
+     - 22.0
+     - -5.7 to 2.4
+     - -3.5 to 6.5
+     - 6.5
    * - ``rx_data[7]``
-     - -4.0 to 32.6
-     - -15.6 to 26.4
-     - 32.6
-     - 3.8 to 9.7
-     - 2.5 to 11.1
-     - 11.1
+     - -12.6 to 23.7
+     - -14.2 to 24.7
+     - 24.7
+     - -1.3 to 6.5
+     - 0.6 to 10.1
+     - 10.1
    * - ``rx_data[8]``
-     - -1.3 to 34.5
-     - -13.0 to 28.2
-     - 34.5
-     - 5.1 to 10.8
-     - 3.7 to 12.1
-     - 12.1
-   * - ``rx_data[9]``
-     - -2.6 to 33.8
-     - -14.4 to 27.5
-     - 33.8
-     - 4.0 to 10.3
-     - 2.0 to 11.4
-     - 11.4
-   * - ``rx_data[10]``
-     - -3.2 to 33.2
-     - -15.0 to 26.8
-     - 33.2
-     - 4.2 to 10.1
-     - 2.7 to 11.3
+     - -10.4 to 24.8
+     - -10.8 to 27.2
+     - 27.2
+     - -1.1 to 6.5
+     - 2.0 to 11.3
      - 11.3
+   * - ``rx_data[9]``
+     - -20.1 to 17.4
+     - -21.3 to 19.1
+     - 21.3
+     - -5.4 to 2.8
+     - -3.1 to 6.8
+     - 6.8
+   * - ``rx_data[10]``
+     - -18.7 to 18.5
+     - -23.9 to 17.6
+     - 23.9
+     - -4.8 to 3.3
+     - -4.8 to 5.9
+     - 5.9
    * - ``rx_data[11]``
-     - -1.9 to 34.1
-     - -15.0 to 27.0
-     - 34.1
-     - 4.8 to 10.6
-     - 1.5 to 10.9
-     - 10.9
+     - -20.8 to 16.8
+     - -21.6 to 18.9
+     - 21.6
+     - -5.8 to 2.3
+     - -3.2 to 6.8
+     - 6.8
    * - ``rx_frame``
-     - -3.1 to 33.3
-     - -14.6 to 27.1
-     - 33.3
-     - 4.2 to 10.1
-     - 2.9 to 11.5
-     - 11.5
+     - -18.7 to 18.6
+     - -23.7 to 17.8
+     - 23.7
+     - -4.8 to 3.4
+     - -4.7 to 6.0
+     - 6.0
    * - worst against the limit
      -
      -
-     - 34.5 within +-50, pass
+     - 27.2 within +-50, pass
      -
      -
-     - 12.1 within +-50, pass
+     - 11.3 within +-50, pass
    * - spread between lanes
      -
      -
-     - 4.8 within 40, pass
+     - 13.7 within 40, pass
      -
      -
-     - 3.5 within 40, pass
+     - 7.1 within 40, pass
 
 Idle ratio
 ~~~~~~~~~~
@@ -168,12 +172,12 @@ the cells around the SRAM macros are timed on the macros' typical-only views.
      - power (mW)
    * - idle
      - ``idle`` test from 2000 ns to its end, 12107.0 ns
-     - 0.5181
+     - 0.4991
    * - full load
      - ``workload`` test from 0 ns to its end, 118323.0 ns
-     - 13.0718
+     - 13.1230
    * - ratio
      - limit 15%
-     - 3.96%, pass, estimate
+     - 3.80%, pass, estimate
 
 .. generated tables end

@@ -5,11 +5,11 @@ Integration notes
 Its die is 347.27 x 218.70 um. The receive interface is on the west edge, the
 AHB port on the north edge, the decoder link on the east edge, and the core
 clock, the core reset and the test ports on the south edge. The block uses M1
-to M7, and M8 and above are free over it. Figures below come from runs r10
-and r11 (commit a381e05, and a clean clone of f0c829e) unless a line says
-otherwise. Figures marked "views build" come from the hand-off views written
-by ``make views`` on the final database of the layout now being redone
-(``final.odb`` with sha256 98fe4a80), and are refreshed with the release run.
+to M7, and M8 and above are free over it. Sign-off figures below come from
+run r14, the whole sign-off run on a clean clone of commit ccb8b24, whose
+flow built the layout. The block's own figures come from ``make
+check-final``, ``make idle-ratio`` and ``make views`` on the layout of r14,
+and each line names the one it came from.
 
 Pins
 ----
@@ -27,7 +27,7 @@ supply pins are the block's M7 straps.
    * - west
      - ``rx_clk``, ``rx_rst_n``, ``rx_data[11:0]``, ``rx_frame`` (15)
      - M4
-     - y 96.49 to 119.24
+     - y 90.64 to 124.62
    * - north
      - AHB ports, ``hclk``, ``hresetn``, ``irq`` (96)
      - M5
@@ -46,9 +46,10 @@ supply pins are the block's M7 straps.
      - M7
      - x 2.89 to 339.00, each strap from y 2.151 to 216.549
 
-The pins stand 0.096 um apart, every second track. The spans are those of the
-views build. Each port's direction and clock are listed in the interface
-document (``doc/interface.rst``, Ports).
+Neighbouring pins stand at least 0.096 um apart, every second track. The
+spans run between pin centres in the abstract of ``make views`` on the layout
+of r14. Each port's direction and clock are listed in the interface document
+(``doc/interface.rst``, Ports).
 
 Clocks
 ------
@@ -83,8 +84,9 @@ every crossing itself. Each enters through a scan mux. ``core_clk`` and
 is idle, so gating ``core_clk`` in the SoC saves only the always-on controller
 and the path from the pin to the gate. ``rx_clk`` is gated at its root beside
 the west pins, and its lanes carry matched delays, so that data minus clock at
-the capture flops stays within 50 ps at SS and FF (34.5 and 12.1 ps, r10).
-The lane budget starts at the block's pins.
+the capture flops stays within 50 ps at SS and FF (27.2 and 11.3 ps, ``make
+check-final`` on the layout of r14). The lane budget starts at the block's
+pins.
 
 Resets
 ------
@@ -169,11 +171,11 @@ loaded with 10 fF. The clock uncertainties are 30 and 10 ps (``core_clk``),
 
 The AHB and decoder budgets count from the clock at the block's registers, so
 the SoC balances its own tree to them. The constraints take one register
-clock pin near the mean as the reference. Its arrival in the views build is
-below. A parent that times the block from its models adds the late arrival to
-an input's maximum delay and the early one to its minimum, and subtracts the
-early arrival from an output's maximum delay and the late one from its
-minimum.
+clock pin near the mean as the reference. Its arrival is below, from the
+parent check of ``make views`` on the layout of r14. A parent that times the
+block from its models adds the late arrival to an input's maximum delay and
+the early one to its minimum, and subtracts the early arrival from an
+output's maximum delay and the late one from its minimum.
 
 .. list-table::
    :header-rows: 1
@@ -183,16 +185,16 @@ minimum.
      - TT late, early (ps)
      - FF late, early (ps)
    * - ``hclk``
-     - 186.2, 156.6
-     - 140.1, 118.8
-     - 115.4, 97.1
+     - 184.0, 156.2
+     - 138.3, 117.7
+     - 112.9, 96.2
    * - ``core_clk``
-     - 290.7, 249.3
-     - 220.9, 189.8
-     - 181.9, 157.0
+     - 302.2, 258.7
+     - 227.5, 196.7
+     - 186.5, 161.8
 
-The ``core_clk`` insertion to the latest register is at most 350 ps at SS
-(325.3 ps, r10).
+The ``core_clk`` insertion to the latest sink is at most 350 ps at SS (329.1
+ps at an SRAM macro's clock pin, ``make check-final`` on the layout of r14).
 
 Power and IR drop
 -----------------
@@ -204,9 +206,10 @@ along their length, with vias from M8.
 The IR-drop limit is shared between the levels of the hierarchy, because their
 drops add. ``mrc`` has no hardened partition below it, so its share is the
 whole of its 3% per rail, measured from its M7 pins to every cell and macro
-pin. The sign-off command measured 0.38% (2.7 mV) on VDD and 0.56% (3.9 mV)
-on VSS (r10), with every M7 strap taken as a source along its length. The drop of the SoC's grid to those straps comes on top and
-must fit in what the chip's own limit leaves.
+pin. The sign-off command measured 0.38% (2.7 mV) on VDD and 0.64% (4.5 mV)
+on VSS (r14), with every M7 strap taken as a source along its length. The
+drop of the SoC's grid to those straps comes on top and must fit in what the
+chip's own limit leaves.
 
 .. list-table::
    :header-rows: 1
@@ -215,22 +218,25 @@ must fit in what the chip's own limit leaves.
      - value
      - source
    * - total power on the workload, TT
-     - 137.1 mW, estimate
-     - sign-off, r10
-   * - standard cells on the workload, TT
-     - 13.07 mW
-     - ``make idle-ratio``, r10
-   * - standard cells in idle, TT
-     - 0.518 mW, 3.96% of full load
-     - ``make idle-ratio``, r10
+     - 137.2 mW, estimate
+     - sign-off, r14
    * - SRAM macros on the workload, TT
+     - 124.1 mW, estimate
+     - sign-off, r14
+   * - SRAM macros on the workload, TT, from their views alone
      - 67.1 mW, estimate
-     - ``make idle-ratio``, r10
+     - ``make idle-ratio`` on the layout of r14
+   * - standard cells on the workload, TT
+     - 13.12 mW
+     - ``make idle-ratio`` on the layout of r14
+   * - standard cells in idle, TT
+     - 0.499 mW, 3.80% of full load
+     - ``make idle-ratio`` on the layout of r14
 
-The SRAM macros have typical views only. Their power comes from those views
-and from the sign-off settings of 2.5 mW for each ``fakeram_256x128`` and
-1.5 mW for each ``fakeram_256x64``, so the totals and the IR drop are
-estimates.
+The SRAM macros have typical views only. Their power in sign-off is that of
+their views plus the sign-off settings of 2.5 mW for each of the 21
+``fakeram_256x128`` and 1.5 mW for each of the 3 ``fakeram_256x64`` (57.0
+mW), so the totals and the IR drop are estimates.
 
 Hand-off views
 --------------
@@ -282,10 +288,10 @@ The abstract obstructs M1 to M7 over the whole die except for these openings:
 - Above the pin, each layer up to M7 is open over the pin's box grown by the
   layer's spacing and two pitches (0.12 um on M5, 0.16 um on M6 and M7), up
   to the first layer where other metal of the block lies in that window. In
-  the views build 110 of the 170 pins are open up to M7, so that a via stack
-  from M8 can land on them. These are all 96 north pins, 7 of the 15 west
-  pins, 4 of the 22 east pins and 3 of the 37 south pins. The others are open
-  on their own layer only, or one layer above, because the wires of their
+  the abstract of the layout of r14, 134 of the 170 pins are open up to M7,
+  so that a via stack from M8 can land on them. These are all 96 north pins,
+  8 of the 15 west pins, 5 of the 22 east pins and 25 of the 37 south pins.
+  The other 36 are open on their own layer only, because the wires of their
   neighbours leave the edge on the layers above. The abstract writer lists
   them in ``build/mrc/logs/views_lef.log``.
 - On M7, every VDD and VSS strap is open where it is drawn.
@@ -297,8 +303,8 @@ parent router keeps the minimum spacing from them and not the wide-metal
 spacing (0.072 um on M4). Cut layers and M8 and above carry no obstruction.
 
 The parent check of ``make views`` places the abstract in a parent die 20 um
-larger on each side and routes it in three ways (views build, 0 routing
-violations and 0 open nets in each).
+larger on each side and routes it in three ways. On the layout of r14 each
+mode ended with 0 routing violations and 0 wiring faults.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +315,7 @@ violations and 0 open nets in each).
      - all 170 signal pins, each from a parent pin on its own layer at the
        parent's edge
    * - above
-     - 28 pins open to M7 and at least 0.5 um apart, from parent pins on M8
+     - 33 pins open to M7 and at least 0.5 um apart, from parent pins on M8
        and M9, with M1 to M7 blocked from 0.05 um outside the block, so every
        via stack lands inside the block's outline
    * - supply
@@ -338,7 +344,8 @@ with the budgets above moved by the reference arrivals, and compares each
 port's slack with the block's own timing of the final database and the
 corner's SPEF under the sign-off constraints of mode func. Both sides run one
 corner to a session. Differences are the model's slack minus the block's, over
-the 122 timed ports (views build).
+the 122 timed ports, from ``make views`` on the layout of r14. The reset pins
+are left out of the ranges and given below.
 
 .. list-table::
    :header-rows: 1
@@ -349,29 +356,30 @@ the 122 timed ports (views build).
      - hold, worst slack block and model (ps)
      - hold, model minus block (ps)
    * - SS
-     - 52.9, 52.5
-     - -0.6 to +32.7
-     - 30.7, 30.6
-     - -1.7 to +6.5
+     - 58.6, 57.6
+     - -1.0 to +34.3
+     - 69.0, 69.6
+     - -0.8 to +5.2
    * - TT
-     - 156.3, 156.3
-     - -0.9 to +22.7
-     - 19.0, 18.9
-     - -1.5 to +4.3
+     - 158.5, 158.5
+     - -1.0 to +23.6
+     - 43.4, 44.0
+     - -0.5 to +3.7
    * - FF
-     - 169.4, 169.4
-     - -0.6 to +17.1
-     - 11.0, 11.0
-     - -1.0 to +3.4
+     - 171.3, 171.3
+     - -0.9 to +17.7
+     - 26.9, 27.5
+     - -1.5 to +3.3
 
-The model is within 2 ps of the block on the decoder link and the lanes,
-where the slacks are small. The larger optimism is at the AHB outputs
-(``hrdata``), whose setup slack is over 1 ns. At the two asynchronous resets
-the model keeps only the 1.0 ns bound from the pin to the block's edge and
-loses the wire inside, so it reads 160 to 272 ps too much slack
-(``core_rst_n``) and 108 to 173 ps (``rx_rst_n``) from FF to SS. Inside the
-block these wires take up to 198 ps at SS, so the SoC should keep its own part
-of the bound under 800 ps.
+On the lanes the model is within 0.2 ps of the block. On the decoder link it
+is within 6 ps either way, and within 1.0 ps at ``dec_ready``, the port with
+the least slack. The larger optimism is at the AHB outputs (``hrdata``), up
+to 34.3 ps at SS, where the setup slack is 996.8 ps or more. At the two
+asynchronous resets the model keeps only the 1.0 ns bound from the pin to the
+block's edge and loses the wire inside, so it reads 160.5 to 268.5 ps too
+much slack (``core_rst_n``) and 102.4 to 165.8 ps (``rx_rst_n``) from FF to
+SS. Inside the block these wires take about 200 ps at SS, so the SoC should
+keep its own part of the bound under 800 ps.
 
 Views read back
 ---------------
@@ -381,22 +389,22 @@ Views read back
 
    * - view
      - read into
-     - result (views build)
+     - result (``make views`` on the layout of r14)
    * - LEF abstract with the kit's technology LEF
      - the router, in a parent, in three routing modes
      - routed clean in each mode, as above. Every pin shape is free of
        obstructions, and the pins equal those of each timing model (170)
    * - timing models
      - the timer, in a parent, one corner a session
-     - as in the table above. At SS the model's minimum period for
-       ``core_clk`` is 1002.3 ps, over the 1.0 ns period
+     - as in the table above. No minimum period check of a model is missed
+       at any corner
    * - netlist with each corner's SPEF and ``mrc_func.sdc``
      - the timer, one corner a session
-     - 54,609 of 54,689 drivers annotated. Worst setup -2.3, +156.3 and
-       +169.4 ps, worst hold +21.5, +11.1 and +4.8 ps at SS, TT and FF
+     - 57,302 of 57,382 drivers annotated. Worst setup +11.7, +158.5 and
+       +171.3 ps, worst hold +34.6, +22.0 and +15.7 ps at SS, TT and FF
    * - netlist with the SS SPEF and ``mrc_shift.sdc``
      - the timer
-     - setup +766.1 ps, hold +12.1 ps at SS
+     - setup +788.1 ps, hold +34.4 ps at SS
    * - GDS
      - KLayout
      - top cell ``mrc``, 347.274 x 218.700 um, 40 layers
@@ -408,12 +416,13 @@ The shift SDC is read at SS alone, where its reference pins were chosen.
 Known weaknesses
 ----------------
 
-- In the views build, mode func at SS reads -2.3 ps of setup inside the block
-  (``u_adapt.copy1[1][2][3]``) on the view SPEF, and the model's minimum period
-  for ``core_clk`` is 1002.3 ps. A parent timer reports that as a violation.
-  The release run must show both at or under 1.0 ns.
-- The hold margins are thin at FF (+3.5 ps in shift, +5.7 ps in func, r10),
-  and the model reads hold up to 6.5 ps more optimistic than the block.
+- The thinnest margins are hold at FF, +12.8 ps in both modes, and setup at
+  SS, +18.2 ps in func (r14). A parent that times the block from the netlist,
+  each corner's SPEF and ``mrc_func.sdc`` sees setup +11.7 ps at SS, 6.5 ps
+  less than sign-off, and hold +15.7 ps at FF, 2.9 ps more.
+- The timing models read up to 5.8 ps more slack than the block on the
+  decoder link, up to 34.3 ps at ``hrdata`` and 102.4 to 268.5 ps at the two
+  reset pins.
 - The IR figure takes every M7 strap as fed along its length. An SoC grid that
   feeds the straps only where its M8 straps cross them drops more, and its
   drop counts against the chip's limit.

@@ -158,8 +158,9 @@ The specification plans about 50,000 placed cells. The sign-off limits set
 size check: the synthesized netlist may reach 1.5 times that figure. It sits
 at twice the plan because synthesis settings alone move the count by half.
 The planned size is held by our own count of placed cells in the routed
-design, which the sign-off command reports as ``placed_cells``. Run r10 had
-42,019 synthesized and 47,508 placed cells, 5% under the plan.
+design, which the sign-off command reports as ``placed_cells``. Run r14 had
+42,019 synthesized and 50,201 placed cells, 0.4% over the plan, of which
+5,763 are hold delay cells.
 
 Decision store
 --------------

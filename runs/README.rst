@@ -153,6 +153,18 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 50,168
      - 7,318
+   * - `r14 <r14-signoff-pass.rst>`_
+     - 2c15628, ccb8b24
+     - routed with the two-round ECO, whole sign-off with ``--record``:
+       SIGNOFF PASS
+     - +18.2 (sign-off, worst of all)
+     - 0
+     - +18.2
+     - +12.8 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 50,201
+     - 7,320
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
