@@ -15,9 +15,10 @@ The sign-off command's whole run on a clean clone of commit ccb8b24 (run
 r14), whose flow built the layout, ended SIGNOFF PASS with all 28 applicable
 checks passed. Every timing and electrical item passed in both modes, func
 and shift, at SS, TT and FF, and ``make check-final``, ``make idle-ratio``
-and ``make views`` passed on the same layout. The release run, ``make
-signoff`` with the release bars on a clean clone of the release commit, is
-recorded in ``runs/``.
+and ``make views`` passed on the same layout. The release run r15, ``make
+signoff`` with the release bars on a clean clone of the release commit
+b1b6d84, built the same final DEF from committed files, ended SIGNOFF PASS
+with nothing open, repeated every figure of r14 and passed every own check.
 
 The thinnest margins are hold at FF, +12.8 ps in both modes, and setup at
 SS, +18.2 ps in func (r14). Paths through the SRAM macros, the power
@@ -25,14 +26,14 @@ SS, +18.2 ps in func (r14). Paths through the SRAM macros, the power
 macros' typical-only views and are estimates.
 
 The tables below hold the figures of ``make check-final`` and ``make
-idle-ratio`` on the layout of r14. They are written from those logs by
+idle-ratio`` in the release run r15. They are written from those logs by
 ``scripts/handoff_tables.py`` (``make handoff HANDOFF_RUN=...
 HANDOFF_COMMIT=...``). The script stops with an error on a missing log, a
 missing lane or a line it cannot read, and leaves this file unchanged.
 
 .. generated tables begin
 
-Figures of run r14, commit ccb8b24.
+Figures of run r15, commit b1b6d84.
 
 Receive lanes
 ~~~~~~~~~~~~~

@@ -165,6 +165,18 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 50,201
      - 7,320
+   * - `r15 <r15-release.rst>`_
+     - 2c15628, b1b6d84 (release 1.0)
+     - ``make signoff`` with ``--release`` from a clean clone: SIGNOFF PASS,
+       release bars and own checks
+     - +18.2 (sign-off, worst of all)
+     - 0
+     - +18.2
+     - +12.8 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 50,201
+     - 7,320
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
