@@ -156,3 +156,128 @@ model test or flow report. A second reading of the plan later added S1 to S4.
      - The shift rounds the magnitude to nearest and then applies the sign.
      - Model test of convergence against a floating-point sign-error LMS,
        with the drift of a plain shift shown for comparison
+
+Change request: decision changes (release 1.1)
+----------------------------------------------
+
+Release 1.1 adds the read-only register CHANGES, the number of decisions that
+the last pass of a RUN changed, by a functional ECO on the release 1.0
+database. The plan for it was reviewed by reading only, against the
+requirements, the release 1.0 specification and the release 1.0 RTL, before
+the RTL was changed. Each finding below came with a worked failing case,
+except E8, a timing risk that only the ECO layout can settle. The plan was
+fixed for each.
+
+The cases worked and found sound include decoder stalls with a full output
+FIFO (the count moves on the decision write, which comes once a pair), the
+lead and flush steps, the pass boundary, the decision store's read-ahead of
+its in-place writes, PASSES = 7 with N = 37,632 and with N = 2, and the ECO's
+cell and rerouting budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A RUN with PASSES = 3 on one sector, then a capture and a RUN with
+       PASSES = 0. A counter that clears at each pass start and counts in
+       every pass compares the only pass with the previous RUN's decisions,
+       still in the store, and CHANGES reads about N/2 where 0 is required.
+       As the first RUN after power-up, the old bits come from store words
+       never written, and CHANGES reads X in simulation.
+     - high
+     - The counter counts only in adapting passes (pass 2 on). The entries of
+       a first pass carry stale or unknown old bits, but they never reach the
+       count, and a one-pass RUN reports 0.
+     - Bench: a one-pass RUN after a multi-pass RUN, and a one-pass RUN as
+       the first RUN after power-up, each reading 0
+   * - E2
+     - The ECO brings in only the fan-in cones of changed registers. ``hrdata``
+       is combinational from the register file's read mux and has no register
+       of its own, so on the ECO netlist a read of 0x02C returns OKAY with 0,
+       and the equivalence and RTL checks fail at ``hrdata[15:0]``.
+     - high
+     - The ECO brings in the fan-in cones of every changed output as well as
+       of every changed register.
+     - Sign-off equiv and rtl on the ECO netlist. Bench on the ECO netlist,
+       with CHANGES read after a multi-pass RUN against the model
+   * - E3
+     - The decision reader starts at sample -C and runs C = 5 samples ahead
+       of the pair tags, so the pair it reads at the issue of pair n is
+       (b_2n+5, b_2n+6). Carried into the entry, it compares each new b_k
+       with the old b_k+5, which gives about N/2 false changes a pass.
+     - medium
+     - The old pair is taken from the adaptation's decision history in the
+       cycle where y of pair n is written into its output FIFO entry, when
+       the history holds b_2n and b_2n+1. This puts new cells in the
+       adaptation as well.
+     - Bench: CHANGES against the model after every multi-pass RUN
+       (``workload``, ``sectors``, ``noiseless``, ``config``, ``core_reset``,
+       ``hreset`` and others), including a sector whose decisions do not
+       change between passes (count 0) and one whose decisions change often
+   * - E4
+     - A RUN completes, and a core reset drops the next RUN in its last pass.
+       The plan returns CHANGES to 0 at ``hresetn`` but does not say what a
+       core reset does, and a build that cleared it with the AHB side's
+       handshake would read 0, which firmware takes as a sector that more
+       passes cannot help.
+     - medium
+     - CHANGES is written only by a RUN's done copy and reset only by
+       ``hresetn``. A core reset at any point before the copy leaves the last
+       completed RUN's count, and ``hresetn`` returns it to 0. The interface
+       gives the read in the first cycle after each reset.
+     - Bench: a core reset mid-RUN (CHANGES unchanged), ``hresetn`` mid-RUN
+       (CHANGES 0), and a read of CHANGES in the first cycle after each of
+       the three resets
+   * - E5
+     - The count crosses from ``core_clk`` to ``hclk``, and the release 1.0
+       crossing list has no entry for it, so the sign-off crossing check
+       fails on the ECO netlist. A result loaded when the last pair is issued
+       would also miss the changes of the pairs still in flight, whose
+       decisions leave the detector only during the flush steps.
+     - medium
+     - The sequencer loads a result register once, when the last pass ends
+       and its decision writes have settled, before DONE. It stays still
+       until the next RUN's last pass ends. The register file copies it under
+       the synchronized done event of a RUN, as it copies OFFSETS, and the
+       existing qualified crossing gains one source and one destination.
+     - Sign-off crossings on the ECO netlist. Bench: CHANGES against the
+       model on a sector whose last pairs change between passes
+   * - E6
+     - Release 1.0 answers a read of 0x02C with ERROR, and release 1.1 with
+       OKAY and the count. Firmware that probed the unmapped space will see
+       the difference. ID keeps its release 1.0 value, so this read is the
+       only way firmware can tell the two releases apart.
+     - low
+     - The interface gives 0x02C as added in release 1.1, with the release
+       1.0 response. Every other unmapped address still gives ERROR.
+     - Bench: a read of 0x02C (OKAY with the count), a write to it (ERROR,
+       value unchanged) and a read of 0x030 (ERROR)
+   * - E7
+     - The new flops must be scan flops in the chains, which changes the
+       chain lengths. The release 1.0 scan shift test and the test program
+       expect the release 1.0 lengths, and fail on the ECO netlist. The 16
+       register bits run on ``hclk`` and the others on ``core_clk``, so a
+       new flop stitched among another domain's flops needs a lockup latch.
+     - medium
+     - New flops are stitched into the nearest chain within their own
+       domain's run. The chain report, the shift test's expected chains and
+       the test program's chain lengths are renewed from the ECO netlist.
+     - Scan shift simulation of the ECO netlist
+   * - E8
+     - The counter adds on the 1 GHz clock. Its path, from the entry's old
+       bits selected by the decision pointer, through the compare to the
+       16-bit add, must close at SS with its cells placed only in the gaps
+       between fixed release 1.0 cells. The 64 entry bits loaded from the
+       history add short paths that need hold padding at FF, and no repair
+       may move a release 1.0 cell.
+     - medium
+     - New cells are placed near their fan-in with every release 1.0 cell
+       fixed, and repair runs on extracted parasitics to the release 1.0
+       goals, setup at SS and hold at FF at +10 ps or better.
+     - Sign-off slack on the ECO layout

@@ -173,7 +173,8 @@ two cycles, the first with ``hreadyout`` 0, as the protocol requires, and the
 write is dropped. The following give ERROR:
 
 - ``hsize`` other than 2, or an address that is not word aligned
-- an address not in the map below, read or write
+- an address not in the map below, read or write. In release 1.0 this
+  includes 0x02C, which release 1.1 maps to CHANGES
 - a write to a read-only register
 - a write to CONFIG, ALIGN, TARGET or a COEF register while STATUS.BUSY is 1
 - a command that is refused (see CMD), which also sets STATUS.REFUSED
@@ -243,6 +244,12 @@ ignored on write.
      - RO
      - 0x0
      - [15:0] LEN_r in samples, [16] OVERRUN, from the last capture of r
+   * - 0x02C
+     - CHANGES
+     - RO
+     - 0x0
+     - [15:0] COUNT, the decisions changed by the last pass of the last
+       completed RUN. Added in release 1.1
    * - 0x100 + 0x40 r + 4 j
      - COEF r j
      - RW
@@ -256,6 +263,32 @@ the AHB side has acknowledged it.
 
 ``irq`` is 1 while any STATUS bit enabled in IRQ_EN is 1.
 
+Decision changes
+~~~~~~~~~~~~~~~~
+
+CHANGES is added in release 1.1. COUNT is the number of samples k in
+0 .. N-1 whose decision b_k in the last pass of the last completed RUN differs
+from b_k in the pass before it. The count is defined in the specification's
+Decision changes section. The register changes only as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - CHANGES afterwards
+   * - DONE of a RUN with CONFIG.PASSES of 1 or more
+     - the count of that RUN
+   * - DONE of a RUN with CONFIG.PASSES = 0
+     - 0
+   * - ``hresetn``, including one that aborts a RUN
+     - 0
+   * - any other event, among them CAPTURE, ``core_rst_n``, ``rx_rst_n`` and
+       a write to 0x02C, which gives ERROR
+     - unchanged
+
+A read of 0x02C gives OKAY with no wait state, like every other readable
+register. Release 1.0 answers the same read with ERROR.
+
 Commands
 ~~~~~~~~
 
@@ -263,14 +296,17 @@ CAPTURE arms a capture of record RECORD. It ends at the end of the capture
 (the frame's falling edge, an overrun or an rx reset) and then sets DONE and
 updates LEN_r. RUN aligns the records, runs the passes and ends when the last
 pass's last beat has transferred and its decisions are written. It then sets
-DONE, updates OFFSETS and copies the adapted accumulators into the COEF
-registers.
+DONE, updates OFFSETS and, from release 1.1, CHANGES, and copies the adapted
+accumulators into the COEF registers. These registers and STATUS.DONE change
+on the same ``hclk`` edge.
 
 A command is refused, with ERROR and STATUS.REFUSED, when BUSY is 1, when
 CORE_READY is 0, when OP or RECORD is not valid, or for RUN when LEN1 is 0.
 
 Where requests meet
 -------------------
+
+The rows that name CHANGES were added in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +347,29 @@ Where requests meet
    * - ``dec_ready`` low across the end of the last pass
      - DONE waits for the last beat's transfer, and the core clock stays on
        until it has transferred
+   * - read of CHANGES whose data phase is the ``hclk`` cycle that ends with
+       a RUN's done copy
+     - OKAY with the previous count, just as a read of STATUS in that cycle
+       gives DONE as it was. A read in any later cycle gives the new count
+   * - write to CHANGES in the cycle of a RUN's done copy
+     - ERROR, and the copy is made
+   * - ``hresetn`` during a RUN, or after the core has finished the RUN but
+       before the register file has taken its done event
+     - CHANGES is 0 and no copy follows. DONE is not set, and the count of
+       that RUN is lost, as are its offsets
+   * - ``core_rst_n`` during a RUN, in any pass or after the last pass but
+       before the done copy
+     - CHANGES keeps the count of the last completed RUN. The next RUN's DONE
+       replaces it
+   * - CAPTURE after a RUN
+     - CHANGES keeps the count of the RUN
+   * - read of CHANGES in the first cycle after ``hresetn`` rises
+     - OKAY with 0. The register file takes the transfer normally, with every
+       register at its default
+   * - read of CHANGES in the first cycle after ``core_rst_n`` rises
+     - OKAY with the count from before the reset. The register file keeps its
+       values, and CORE_READY is still 0, so a command in that cycle is
+       refused
+   * - read of CHANGES in the first cycle after ``rx_rst_n`` rises
+     - OKAY with the count from before the reset. The register file is not
+       affected by the rx reset

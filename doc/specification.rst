@@ -29,7 +29,9 @@ Firmware works in this order:
    runs the programmed number of passes. Every pass streams one beat for each
    pair of samples to the decoder.
 4. The engine reports DONE. The adapted coefficients are then readable in the
-   coefficient registers, and the next RUN starts from them.
+   coefficient registers, and the next RUN starts from them. From release 1.1
+   the CHANGES register also gives the number of decisions that the last pass
+   changed, so firmware can judge whether more passes would still help.
 
 Units
 -----
@@ -107,7 +109,7 @@ samples. For r = 0 and r = 2 and every offset d from -8 to +8::
 
     SAD_r(d) = sum over k in window of | x_r[k + d] - x_1[k] |
 
-The offset ``d_r`` is the d with the least SAD. Ties go to the smaller |d|,
+The offset ``d_r`` is the d with the least SAD. Ties go to the smaller ``|d|``,
 then to the negative d. ``d_1`` is 0. The aligned record is
 ``x'_r[k] = x_r[k + d_r]``, where an index outside ``0 .. LEN_r - 1`` reads as
 0.
@@ -220,6 +222,64 @@ decision takes about 28 cycles, so with ``dec_ready`` held high the datapath
 never stalls. A 36,000-sample pass takes 18,000 cycles and about 50 more for
 fill and flush. The limit is 18,500 cycles from the first issue to the
 transfer with ``dec_last``.
+
+Decision changes (added in release 1.1)
+---------------------------------------
+
+Release 1.1 counts how many decisions the last pass of a RUN changed. When the
+count is near zero, a RUN with more passes will not help the sector. The count
+is added by a functional ECO on the release 1.0 database, and nothing else of
+the block changes: ports, the other registers, the beats, throughput,
+interrupts and the root gates behave as in release 1.0.
+
+For a RUN of P = ``CONFIG.PASSES + 1`` passes over N samples, with b_k(p) the
+decision on sample k in pass p::
+
+    COUNT = number of k in 0 .. N-1 with b_k(P) != b_k(P-1)      (P >= 2)
+    COUNT = 0                                                     (P = 1)
+
+Only the decisions on the same sample k are compared, and only adapting
+passes take part. N is at most 37,632, so the 16-bit count cannot overflow.
+The decisions do not depend on ``dec_ready`` timing, and neither does the
+count.
+
+The count is copied into CHANGES at the RUN's DONE, together with OFFSETS
+and the COEF copy-back. CAPTURE, a RUN dropped by a core reset and an rx reset
+leave CHANGES unchanged. ``hresetn`` returns it to 0, also when it aborts a
+RUN, because it resets the register file. The register's
+access and its outcomes at each reset are given in the interface document.
+
+We build it in four places.
+
+- Old decisions. The decision reader cannot supply them, because it starts at
+  sample -C and runs C = 5 samples ahead of the pair tags, so the pair it reads
+  at the issue of pair n belongs to a later pair. The adaptation's decision
+  history holds b_2n and b_2n+1 of the previous pass in the cycle where y of
+  pair n is written into its output FIFO entry. A 2-bit copy of them, loaded on
+  the same history edges, sits beside the output FIFO and drives its 32 entries,
+  so the history's own fanout keeps its load. The two bits are loaded into the
+  entry with the sample, under the entry's own clock gate (2 bits for each of
+  the 32 entries).
+- Counter. When the new decisions of a pair are written into its entry,
+  popcount(old xor new) is registered in a 2-bit stage, and in the next cycle a
+  16-bit counter in the output unit adds it. Both take a cycle each to meet the
+  core clock, and the count is complete two cycles after the last decision
+  write of a pass. It counts only in passes 2 and on, and not while an abort
+  flushes the FIFO. Both registers are cleared by the core reset and at the
+  start of every pass. In pass 1 the old bits are
+  those of the previous RUN, or of store words never written since power-up
+  (unknown in simulation), and they never reach the count.
+- Result. The sequencer loads the count into a 16-bit result register when the
+  last pass ends and its decision writes have settled, before DONE. The
+  register has no reset and stays still until the last pass of the next RUN
+  ends.
+- Register. The register file copies the result under the synchronized done
+  event of a RUN, as it copies OFFSETS. This is the existing qualified
+  crossing with one more source and destination.
+
+The change adds 116 flops: 64 entry bits, 2 in the history copy, 2 in the
+compare stage, 16 in the counter, 16 in the result and 16 in the register. All
+are scan flops.
 
 Memories
 --------
@@ -362,9 +422,10 @@ Crossings
 - hclk to core and back: each command is a four-phase request and acknowledge.
   The core copies the whole configuration into its own registers when it
   accepts a command. The AHB side is busy from the command write itself and
-  refuses configuration writes until done. Status, lengths, offsets and the
-  adapted coefficients are copied into hclk registers under a synchronized
-  done event, while the core holds them still.
+  refuses configuration writes until done. Status, lengths, offsets, the
+  decision-change count (release 1.1) and the adapted coefficients are copied
+  into hclk registers under a synchronized done event, while the core holds
+  them still.
 - core to rx: the capture arm, the flush request and the rx gate enable.
 
 Resets
@@ -387,7 +448,8 @@ A reset of one domain alone does the following.
   The AHB side then drops an outstanding command and sets STATUS.ABORTED.
   After its reset the core accepts a request only once it has seen the request
   low, so an aborted command never runs. A command written while CORE_READY is
-  0 is refused.
+  0 is refused. The register file keeps its values, and CHANGES (release 1.1)
+  keeps the count of the last completed RUN.
 - ``rx_rst_n``: the rx domain resets. Both FIFO sides are flushed, and a
   capture in progress ends with its CAPTURE_ERR bit set and the length
   stored so far. A pass is not affected.

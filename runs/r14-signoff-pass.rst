@@ -23,7 +23,8 @@ ccb8b24 beside the lock. It took 37 minutes and ended::
     SIGNOFF PASS mrc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``runs/signoff.csv`` holds its figures. The own checks ran on the same
-layout in the lead's build.
+layout in ``build/mrc``, the working build folder of ccb8b24, from which the
+whole run's layout came (the same final DEF and GDS by sha256).
 
 .. list-table::
    :header-rows: 1
