@@ -17,8 +17,9 @@ run_synthesis  = SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) THREADS=$(TOOL_THREADS) $(SYNTH_
 
 # LAYOUT
 # The router takes OpenROAD's Tcl; -exit ends the session at the end of the
-# script and gives a nonzero status on a Tcl error.
-run_layout     = $(LAYOUT_TOOL) -exit $(1)
+# script and gives a nonzero status on a Tcl error. Its own commands that a
+# flow script needs are wrapped in tools/layout_hooks.tcl.
+run_layout     = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit $(1)
 
 # EQUIVALENCE
 # Kept apart, so that a change to the check does not redo synthesis.
