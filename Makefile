@@ -87,6 +87,7 @@ equiv_settings      = $(DESIGN_TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(EQUIV_CLOCKS) 
 
 include flow/views.mk
 include flow/idle.mk
+include eco/eco1.mk
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -100,7 +101,9 @@ $(BUILD)/pdn.hash: $(BUILD)/floorplan.odb
 $(BUILD)/global_place.hash: $(BUILD)/pdn.odb
 $(BUILD)/place.hash: $(BUILD)/global_place.odb
 $(BUILD)/cts.hash: $(BUILD)/place.odb
+ifeq ($(ECO_START),)
 $(BUILD)/route.hash: $(BUILD)/cts.odb
+endif
 $(BUILD)/eco.hash: $(BUILD)/route.odb
 $(BUILD)/eco_fix.hash: $(BUILD)/eco.odb
 $(BUILD)/final.hash: $(BUILD)/eco_fix.odb
@@ -162,8 +165,9 @@ $(BUILD)/equiv.pass: $(BUILD)/equiv.hash
 # FLOORPLAN RULES
 # Outline, utilization, pin edges, macro orientation and keep-outs on the
 # floorplan; keep-outs, chains and routing layers again once placed.
-check-floorplan: $(BUILD)/floorplan.odb $(BUILD)/global_place.odb
-	@for stage in floorplan global_place; do \
+FLOORPLAN_CHECK_STAGES ?= floorplan global_place
+check-floorplan: $(foreach stage,$(FLOORPLAN_CHECK_STAGES),$(BUILD)/$(stage).odb)
+	@for stage in $(FLOORPLAN_CHECK_STAGES); do \
 	  CHECK_STAGE=$$stage $(call run_layout,flow/check_floorplan.tcl) > $(BUILD)/logs/check_floorplan_$$stage.log 2>&1; \
 	  status=$$?; \
 	  grep -E '^floorplan' $(BUILD)/logs/check_floorplan_$$stage.log; \
@@ -193,13 +197,17 @@ SIGNOFF_OUT    := build/signoff
 signoff-function:
 	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# The whole sign-off on a clean build: layout to GDS with its ECO stage, the
-# command in both modes at every corner, and the project's own checks of what
-# the command does not measure. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv. The own checks run beside the command, whose log is
-# shown when it ends.
+# The whole sign-off on a clean build: release 1.0's layout to GDS with its
+# repair stages, the command in both modes at every corner, and the
+# project's own checks of what the command does not measure; then the same
+# for ECO 1 (release 1.1), built on release 1.0's database (eco/eco1.mk).
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. The own checks run beside
+# the command, whose log is shown when it ends.
 SIGNOFF_FLAGS ?=
-signoff: gds views
+signoff: signoff-mrc
+	@$(MAKE) --no-print-directory signoff-eco1
+
+signoff-mrc: gds views
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mrc > $(SIGNOFF_OUT)/mrc.log 2>&1 & command=$$!; \
 	for check in check-final sim-scan sim-reset idle-ratio; do \
@@ -230,7 +238,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-floorplan check-final model-test signoff signoff-function signoff-early picture ci
+.PHONY: check-floorplan check-final model-test signoff signoff-mrc signoff-function signoff-early picture ci
 
 versions:
 	@$(tool_versions)
