@@ -227,8 +227,10 @@ picture: $(BUILD)/final.odb
 	  klayout -zz -r scripts/layout_picture.py
 
 # CI
-# Every step runs, and the summary line counts them.
-CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan signoff-early check-floorplan
+# Every step runs, and the summary line counts them. The last two apply the
+# ECO 1 patch and run its model tests and the lock, design and bench checks
+# of its sign-off configuration.
+CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan signoff-early check-floorplan eco1-model-test eco1-function
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

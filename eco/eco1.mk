@@ -53,10 +53,11 @@ eco1: $(BUILD)/final.odb eco1-copy
 eco1-views: eco1
 	@$(ECO1_MAKE) views
 
+# The changed region, with the cells that ECO 1 added in red
 eco1-picture: eco1
-	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO1_BUILD)/final.def PICTURE_PNG=doc/images/mrc_eco1_routed.png \
-	  PICTURE_CELLS=$(ECO1_BUILD)/reports/eco_added.tsv \
-	  klayout -zz -r scripts/layout_picture.py
+	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO1_BUILD)/final.def \
+	  PICTURE_START_DEF=$(BUILD)/final.def PICTURE_PNG=doc/images/mrc_eco1_region.png \
+	  $(KLAYOUT) -zz -r scripts/eco_picture.py
 
 # SIGN-OFF
 # The lock, design and bench checks of the patched copy, for CI
