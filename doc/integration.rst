@@ -5,11 +5,215 @@ Integration notes
 Its die is 347.27 x 218.70 um. The receive interface is on the west edge, the
 AHB port on the north edge, the decoder link on the east edge, and the core
 clock, the core reset and the test ports on the south edge. The block uses M1
-to M7, and M8 and above are free over it. Sign-off figures below come from
-run r14, the whole sign-off run on a clean clone of commit ccb8b24, whose
+to M7, and M8 and above are free over it. Release 1.0's sign-off figures come
+from run r14, the whole sign-off run on a clean clone of commit ccb8b24, whose
 flow built the layout. The block's own figures come from ``make
 check-final``, ``make idle-ratio`` and ``make views`` on the layout of r14,
 and each line names the one it came from.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, CHANGES, by a functional ECO on the
+routed database of release 1.0. Ports, the other registers, the beats,
+throughput, interrupts and the root gates stay as in release 1.0, and so do
+the abstract and the outline. A parent takes the new netlist, timing models,
+SPEF and SDC, and the test program takes the new chain lengths. The release
+1.1 figures below come from ``make eco1-views`` on the ECO 1 working build
+(the layout of run r16, commit 449da9b), which writes its views into
+``build/eco1/views/``. Every other figure in these notes is release 1.0's and
+names its run.
+
+- Register map. CHANGES is at 0x02C, read-only, with reset value 0. A read of
+  0x02C gave ERROR in release 1.0 and gives OKAY in release 1.1, and a write
+  gives ERROR in both. Every other address answers as in release 1.0. The
+  register is described in the interface document, Decision changes.
+- Abstract and outline. The LEF abstract of ``make eco1-views`` is byte for
+  byte that of ``make views`` on the layout of r14 (compared with ``cmp``), so
+  the 170 signal pins, the M7 straps and the routing blockage are unchanged.
+  The GDS is still 347.274 x 218.700 um with 40 layers, and the three routing
+  modes of the parent check again ended with 0 routing violations and 0
+  wiring faults.
+- SDC. ``mrc_func.sdc`` and ``mrc_shift.sdc`` differ from release 1.0's only
+  in the register clock pins named as references, so every port budget keeps
+  its value. The reference arrivals moved by at most 0.5 ps and are given
+  below.
+- Netlist and SPEF. Read back with ``mrc_func.sdc``, 57,685 of 57,765 drivers
+  are annotated. The worst setup is +11.7, +158.5 and +171.3 ps and the worst
+  hold +35.7, +22.8 and +16.0 ps at SS, TT and FF. With ``mrc_shift.sdc`` at
+  SS, setup is +788.1 ps and hold +35.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, release 1.1
+     - SS late, early (ps)
+     - TT late, early (ps)
+     - FF late, early (ps)
+   * - ``hclk``
+     - 184.5, 156.6
+     - 138.7, 118.0
+     - 113.2, 96.5
+   * - ``core_clk``
+     - 302.5, 258.8
+     - 227.3, 197.2
+     - 186.4, 162.2
+
+Timing models
+~~~~~~~~~~~~~
+
+We compared each corner's timing model of release 1.0 (``make views`` on the
+layout of r14, ``build/mrc/views``) with that of the ECO 1 working build
+(``build/eco1/views``) using ``scripts/compare_liberty.py``. It pairs the
+timing arcs by pin, related pin and timing type, reads both tables at the
+breakpoints of either, since the model writer picks its own load breakpoints
+in each model, and stops if the pin sets or the arcs differ. Both models have
+the same 170 pins and 317 arcs at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arcs compared
+     - arcs moved by 1 ps or more
+     - largest change (ps)
+     - where
+   * - SS
+     - 317
+     - 121
+     - +78.4 (787.8 to 866.2)
+     - ``hrdata[1]`` from ``hclk``, late fall
+   * - TT
+     - 317
+     - 107
+     - +55.5 (679.5 to 735.1)
+     - ``hrdata[1]`` from ``hclk``, late fall
+   * - FF
+     - 317
+     - 97
+     - +41.9 (432.4 to 474.3)
+     - ``hrdata[1]`` from ``hclk``, late fall
+
+The read data arcs moved most, because the read multiplexer now holds
+CHANGES and the address decoder its address. At SS the largest change of each
+``hrdata`` bit lies between -32.4 and +78.4 ps, so some bits became faster.
+The setup and hold checks of the other AHB inputs moved by up to 15.0 ps
+(``haddr[2]``), the decoder link by up to 3.3 ps and the clock insertions by
+up to 1.1 ps. The model's ``hclk`` minimum period grew from 803.0 to 838.1 ps
+at SS, far inside the 4 ns period. The lanes, ``rx_clk`` and ``rx_rst_n``
+did not move, and ``core_rst_n`` moved by less than 0.1 ps.
+
+The parent check finds the models as close to the block as in release 1.0.
+The differences are the model's slack minus the block's over the 122 timed
+ports, with the reset pins left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, check
+     - worst slack block and model, 1.0 (ps)
+     - worst slack block and model, 1.1 (ps)
+     - model minus block, 1.0 (ps)
+     - model minus block, 1.1 (ps)
+   * - SS, setup
+     - 58.6, 57.6
+     - 61.5, 60.6
+     - -1.0 to +34.3
+     - -1.0 to +34.5
+   * - SS, hold
+     - 69.0, 69.6
+     - 68.7, 69.4
+     - -0.8 to +5.2
+     - -0.8 to +5.9
+   * - TT, setup
+     - 158.5, 158.5
+     - 158.5, 158.5
+     - -1.0 to +23.6
+     - -1.0 to +23.5
+   * - TT, hold
+     - 43.4, 44.0
+     - 43.6, 43.8
+     - -0.5 to +3.7
+     - -0.5 to +3.9
+   * - FF, setup
+     - 171.3, 171.3
+     - 171.3, 171.3
+     - -0.9 to +17.7
+     - -0.9 to +17.5
+   * - FF, hold
+     - 26.9, 27.5
+     - 27.1, 27.7
+     - -1.5 to +3.3
+     - -0.1 to +3.3
+
+The reset pins read the same excess slack as in release 1.0, and no minimum
+period check of a model is missed at any corner.
+
+Scan chains
+~~~~~~~~~~~
+
+The ECO added 116 scan flops (82 in the output unit, 16 each in the register
+file and the sequencer, 2 in the adaptation), each placed in a chain among
+flops of its own clock domain. Every release 1.0 flop keeps its chain and its
+place in it, and the 9 lockup latches stay. A chain's shift length equals its
+flop count in both releases. Chains 12 and 13 now hold an even count, so they
+no longer invert. The test program must take the new lengths, and the scan
+shift simulation of the ECO 1 working build passed through all 16 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops, 1.0
+     - flops, 1.1
+   * - 0
+     - 479
+     - 479
+   * - 1
+     - 479
+     - 479
+   * - 2
+     - 479
+     - 479
+   * - 3
+     - 479
+     - 479
+   * - 4
+     - 479
+     - 479
+   * - 5
+     - 479
+     - 479
+   * - 6
+     - 479
+     - 479
+   * - 7
+     - 479
+     - 507
+   * - 8
+     - 479
+     - 497
+   * - 9
+     - 479
+     - 479
+   * - 10
+     - 479
+     - 481
+   * - 11
+     - 479
+     - 483
+   * - 12
+     - 479
+     - 504
+   * - 13
+     - 479
+     - 500
+   * - 14
+     - 479
+     - 497
+   * - 15
+     - 480
+     - 480
 
 Pins
 ----
@@ -49,7 +253,7 @@ supply pins are the block's M7 straps.
 Neighbouring pins stand at least 0.096 um apart, every second track. The
 spans run between pin centres in the abstract of ``make views`` on the layout
 of r14. Each port's direction and clock are listed in the interface document
-(``doc/interface.rst``, Ports).
+(the interface document, Ports).
 
 Clocks
 ------
@@ -422,7 +626,7 @@ Known weaknesses
   less than sign-off, and hold +15.7 ps at FF, 2.9 ps more.
 - The timing models read up to 5.8 ps more slack than the block on the
   decoder link, up to 34.3 ps at ``hrdata`` and 102.4 to 268.5 ps at the two
-  reset pins.
+  reset pins (r14). Release 1.1's models read up to 5.9 and 34.5 ps.
 - The IR figure takes every M7 strap as fed along its length. An SoC grid that
   feeds the straps only where its M8 straps cross them drops more, and its
   drop counts against the chip's limit.
@@ -443,9 +647,9 @@ Firmware sequence
    the record's LEN register, and clear DONE. The records may be captured in
    any order.
 4. Write CMD with OP RUN and wait for DONE. The decoder receives
-   CONFIG.PASSES + 1 passes. Read OFFSETS and the adapted COEF registers, and
-   clear DONE. The next RUN starts from those coefficients unless they are
-   rewritten.
+   CONFIG.PASSES + 1 passes. Read OFFSETS, the adapted COEF registers and,
+   from release 1.1, CHANGES, and clear DONE. The next RUN starts from those
+   coefficients unless they are rewritten.
 5. On ABORTED, the command was dropped by a reset. Wait for CORE_READY and
    issue it again. On REFUSED, check BUSY, CORE_READY, the command fields and
    LEN1.

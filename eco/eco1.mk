@@ -21,7 +21,7 @@ $(ECO1_BUILD)/src/design.json: $(ECO1_BUILD)/copy.hash
 	@mkdir -p $(ECO1_BUILD)/src
 	@cp -r rtl model tb tests design.json $(ECO1_BUILD)/src/
 	@find $(ECO1_BUILD)/src -name __pycache__ -prune -exec rm -rf {} +
-	@patch -d $(ECO1_BUILD)/src -p1 --quiet --no-backup-if-mismatch --reject-file=- < $(ECO1_PATCH) \
+	@patch -d $(ECO1_BUILD)/src -p1 --quiet --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO1_PATCH) \
 	  || { echo "eco1-copy: $(ECO1_PATCH) does not apply"; rm -rf $(ECO1_BUILD)/src; exit 1; }
 	@cd $(ECO1_BUILD)/src && python3 model/gen_cases.py --out tests/cases > /dev/null \
 	  || { echo "eco1-copy: the patched case generator failed"; exit 1; }
@@ -59,6 +59,11 @@ eco1-picture: eco1
 	  PICTURE_START_DEF=$(BUILD)/final.def PICTURE_PNG=doc/images/mrc_eco1_region.png \
 	  $(KLAYOUT) -zz -r scripts/eco_picture.py
 
+# The lane and idle-ratio tables of release 1.1's hand-off note, from the
+# ECO layout's check-final and idle-ratio logs
+eco1-handoff:
+	@$(ECO1_MAKE) handoff HANDOFF_NOTE=doc/handoff.rst
+
 # SIGN-OFF
 # The lock, design and bench checks of the patched copy, for CI
 eco1-function: eco1-copy
@@ -75,7 +80,7 @@ signoff-eco1: eco1-views
 	cat $(SIGNOFF_OUT)/mrc-eco1.log; \
 	exit $$status
 
-.PHONY: eco1-copy eco1-patch eco1-model-test eco1 eco1-views eco1-picture eco1-function signoff-eco1
+.PHONY: eco1-copy eco1-patch eco1-model-test eco1 eco1-views eco1-picture eco1-handoff eco1-function signoff-eco1
 
 # ECO STAGES
 # Read in the second make call, where BUILD is the ECO's folder and

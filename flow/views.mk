@@ -105,13 +105,15 @@ $(VIEWS)/$(DESIGN_TOP).gds: $(BUILD)/final.gds
 	@cp $< $@
 
 # HAND-OFF NOTE
-# The lane and idle-ratio tables of doc/handoff.rst, from the logs of
+# The lane and idle-ratio tables of a hand-off note, from the logs of
 # check-final and idle-ratio. The run and commit are filled in for the
-# release run.
+# release run. Release 1.0's note is doc/handoff-1.0.rst; ECO 1 writes
+# release 1.1's, doc/handoff.rst (make eco1-handoff).
 HANDOFF_RUN    ?= rNN
 HANDOFF_COMMIT ?= 0000000
+HANDOFF_NOTE   ?= doc/handoff-1.0.rst
 handoff:
 	@python3 scripts/handoff_tables.py --logs $(BUILD)/logs --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) \
-	  --idle-from $(WINDOW_FROM_NS_idle) --workload-from $(WINDOW_FROM_NS_workload) doc/handoff.rst
+	  --idle-from $(WINDOW_FROM_NS_idle) --workload-from $(WINDOW_FROM_NS_workload) $(HANDOFF_NOTE)
 
 .PHONY: views handoff

@@ -142,3 +142,43 @@ repository.
      - ``eco: ... 1 slew and capacitance violations after`` and ``eco: the
        database still misses setup, hold, slew or capacitance, or has router
        violations``, exit 1
+   * - patched copy's description (``scripts/eco_copy.py``, ``make
+       eco1-copy``)
+     - a patched copy without ``rtl/mrc_regs.sv``
+     - ``eco_copy: .../rtl/mrc_regs.sv is missing from the patched copy``,
+       exit 1
+   * - applying the ECO 1 patch (``make eco1-copy``, ``patch --fuzz=0``)
+     - the patch with one removed line of ``model/gen_cases.py`` reworded
+     - ``1 out of 7 hunks FAILED`` and ``eco1-copy: ... does not apply``,
+       exit 2 and no copy left
+   * - release 1.0's test structures (``flow/eco1_dft.tcl``)
+     - a copy of release 1.0's ``final.odb`` with an inverter put in front
+       of one scan input
+     - ``eco1_dft: inst:u_output.sample_pointer\[4\]$_DFFE_PP_ reaches a
+       scan pin inverted``, exit 1
+   * - target netlist (``flow/eco1_target.tcl``)
+     - the test structure report with one lockup latch following a flop
+       that is not in the netlist
+     - ``eco1_target: lockup scan_lockup_0_67 follows inst:u_gone.flop,
+       which is gone``, exit 1
+   * - ECO 1 placement (``flow/eco1.tcl``)
+     - a copy of the stage with release 1.0's cells left unlocked around
+       the legalization
+     - ``eco1: 356 release 1.0 cells moved``, exit 1
+   * - except list (``scripts/eco_except.py``)
+     - the removed-cell report without its header line
+     - ``eco_except: .../eco_removed.tsv has no column instance``, exit 1
+   * - changed-region picture (``scripts/eco_picture.py``)
+     - release 1.0's final DEF given as both start and final
+     - ``eco_picture: the final DEF adds no cell to the start DEF``, exit 1.
+       A first version raised SystemExit with the message, which KLayout
+       ended with status 0 and no message; it now prints and exits with 1
+   * - Liberty comparison (``scripts/compare_liberty.py``)
+     - a truncated SS model, the SS model with ``irq`` renamed, a table value
+       that is not a number, and a missing file
+     - ``file ends where ( was expected``, ``pins differ ... only in the
+       first: irq``, ``a table value is not a number`` and the system's
+       error, exit 1 each time
+   * - CHANGES checks of the release 1.1 testbench
+     - eleven scratch copies of the patched RTL, each changed by hand
+     - each run failed as listed in the verification notes, Release 1.1

@@ -26,7 +26,7 @@ figure repeated::
 
 The report marks the run as a release run, with no check left out and
 nothing pending. The record check compared the 16 main figures with
-``runs/signoff.csv`` from r14, and the tables of ``doc/handoff.rst`` were
+``runs/signoff.csv`` from r14, and the tables of the release 1.0 hand-off note (``doc/handoff.rst`` then, ``doc/handoff-1.0.rst`` now) were
 written again from this run's logs with ``make handoff`` and came out equal
 to r14's.
 

@@ -2,6 +2,7 @@
 # that the ECO added in red over release 1.0's cells in grey, with KLayout.
 import os
 import re
+import sys
 
 import pya
 
@@ -41,8 +42,11 @@ def components(path):
 start = components(START_DEF)
 final = components(DEF_FILE)
 added = {name: entry for name, entry in final.items() if name not in start or start[name][0] != entry[0]}
+# KLayout ends with status 0 on a SystemExit that carries a message, so the
+# message is printed and the status given alone.
 if not added:
-    raise SystemExit("eco_picture: the final DEF adds no cell to the start DEF")
+    print("eco_picture: the final DEF adds no cell to the start DEF", file=sys.stderr)
+    sys.exit(1)
 
 sizes = master_sizes()
 layout = pya.Layout()
