@@ -177,6 +177,18 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 50,201
      - 7,320
+   * - `r16 <r16-eco1-signoff-pass.rst>`_
+     - 449da9b (ECO 1 patch on 2c15628)
+     - ECO 1 on r14's database, whole sign-off of ``mrc-eco1`` with
+       ``--record``: SIGNOFF PASS
+     - +18.2 (sign-off, worst of all)
+     - 0
+     - +18.2
+     - +13.4 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 50,583
+     - 7,385
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

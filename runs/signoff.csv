@@ -13,3 +13,17 @@ mrc,setup_slack_ns,0.018185
 mrc,synth_cells,42019
 mrc,timed_endpoints,37293
 mrc,wire_length_um,644318
+mrc-eco1,bench_pass_cycles,18094
+mrc-eco1,cell_area_um2,7385.43
+mrc-eco1,core_area_um2,73522.5
+mrc-eco1,die_area_um2,75948.8
+mrc-eco1,excepted_endpoints,3730
+mrc-eco1,exceptions,16
+mrc-eco1,hold_slack_ns,0.013447
+mrc-eco1,max_delays_ns,1
+mrc-eco1,period_ns,1
+mrc-eco1,power_mw,137.261
+mrc-eco1,setup_slack_ns,0.018209
+mrc-eco1,synth_cells,42536
+mrc-eco1,timed_endpoints,37757
+mrc-eco1,wire_length_um,649253
