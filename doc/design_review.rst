@@ -280,4 +280,8 @@ cell and rerouting budgets.
      - New cells are placed near their fan-in with every release 1.0 cell
        fixed, and repair runs on extracted parasitics to the release 1.0
        goals, setup at SS and hold at FF at +10 ps or better.
-     - Sign-off slack on the ECO layout
+     - Sign-off slack on the ECO layout. The first trial layout missed
+       setup by 244 ps on this path, and the second lost 13 ps on the
+       history's fanout into the entries, so the compare got its own
+       register and the entries load from a copy of the history pair. Run
+       r16 then read +18.2 ps of setup at SS and +13.4 ps of hold at FF
