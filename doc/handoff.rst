@@ -31,6 +31,14 @@ SS, TT and FF, and ``make check-final``, ``make idle-ratio``, the scan shift
 simulation of every chain, the reset simulation, the floorplan rules and
 ``make eco1-views`` passed on the same layout.
 
+The release run r17, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of the release commit 7ebcee5, built release 1.0 and the ECO layout
+again from committed files in 46 minutes. Both configurations ended SIGNOFF
+PASS with the release bars and nothing open (``mrc-eco1`` with 30 checks
+passed, its record check comparing the figures with r16's), and every own
+check passed with r16's figures. The tables below are written from r17's
+logs.
+
 The thinnest margins are hold at FF, +13.4 ps in both modes, and setup at
 SS, +18.2 ps in func (r16). Paths through the SRAM macros, the power
 (137.3 mW on the workload at TT) and the IR drop (0.64%) rest on the
@@ -44,7 +52,7 @@ lane or a line it cannot read, and leaves this file unchanged.
 
 .. generated tables begin
 
-Figures of run r16, commit 449da9b.
+Figures of run r17, commit 7ebcee5.
 
 Receive lanes
 ~~~~~~~~~~~~~

@@ -189,6 +189,18 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 50,583
      - 7,385
+   * - `r17 <r17-release.rst>`_
+     - 7ebcee5 (release 1.1)
+     - ``make signoff`` with ``--release`` from a clean clone: release 1.0
+       and ECO 1 rebuilt, SIGNOFF PASS on both, release bars and own checks
+     - +18.2 (sign-off, worst of all, both)
+     - 0
+     - +18.2
+     - +12.8 ps (``mrc``), +13.4 ps (``mrc-eco1``)
+     - 0
+     - 0 (beyond stock rules)
+     - 50,201 and 50,583
+     - 7,320 and 7,385
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
