@@ -109,11 +109,11 @@ came out equal to r16's.
      - 99.6%, 99.0%
      - 99.6%, 99.0%
 
-The ECO layout's views read back as the integration notes give them for r16: 57,685 of 57,765
-drivers annotated, setup +11.7 ps at SS and hold +16.0 ps at FF from the
-netlist and SPEF, and the parent checks passed at SS, TT and FF. Its
-abstract equals release 1.0's byte for byte (read with cmp in this run's
-build). Release 1.0's views read back as in r15 (hold +15.7 ps at FF).
+The ECO layout's views read back as the integration notes give them for r16:
+57,685 of 57,765 drivers annotated, setup +11.7 ps at SS and hold +16.0 ps
+at FF from the netlist and SPEF, and the parent checks passed at SS, TT and
+FF. Its abstract equals release 1.0's byte for byte (read with cmp in this
+run's build). Release 1.0's views read back as in r15 (hold +15.7 ps at FF).
 
 Not run here: DRC beyond the default draw of 154 windows, and the mutant
 draws with other seeds (``doc/verification.rst``). The ECO's final DEF
