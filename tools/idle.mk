@@ -16,10 +16,11 @@ $(IDLE_SIM_DIR)/%.saif: $(BUILD)/final.odb $(SCAN_SIM_DIR)/cell_models.v $(IDLE_
 	@mkdir -p $(@D) $(BUILD)/logs
 	@test -s $(IDLE_NETLIST) || { echo "idle-ratio: no netlist $(IDLE_NETLIST)"; exit 1; }
 	@test -n "$(WINDOW_FROM_NS_$*)" || { echo "idle-ratio: no window start for test $*"; exit 1; }
+	@test -n "$(IDLE_PERIOD_NS)" || { echo "idle-ratio: no core period in $(DESIGN)"; exit 1; }
 	@rm -f $@
-	@printf '%s\n' $(SCAN_SIM_DIR)/cell_models.v $(IDLE_SIM_FILES) $(IDLE_NETLIST) tb/$(BENCH_TOP).sv +test=$* \
+	@printf '%s\n' $(SCAN_SIM_DIR)/cell_models.v $(IDLE_SIM_FILES) $(IDLE_NETLIST) tb/$(BENCH_TOP).sv +test=$* +period_ns=$(IDLE_PERIOD_NS) \
 	  --activity $@ --activity-scope $(BENCH_TOP).$(BENCH_DUT) \
 	  --activity-from $$(( $(WINDOW_FROM_NS_$*) * 1000 )) > $(IDLE_SIM_DIR)/$*.f
-	@echo "idle-ratio: test $* on $(IDLE_NETLIST), activity from $(WINDOW_FROM_NS_$*) ns"
+	@echo "idle-ratio: test $* on $(IDLE_NETLIST), core_clk at $(IDLE_PERIOD_NS) ns, activity from $(WINDOW_FROM_NS_$*) ns"
 	@$(call run_simulation,$(IDLE_SIM_DIR)/$*.f,$(BENCH_TOP),$(BUILD)/logs/idle_$*.log,BENCH PASS)
 	@test -s $@ || { echo "idle-ratio: the simulator wrote no $@"; exit 1; }
