@@ -1,5 +1,6 @@
 # CORE CLOCK
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The period is mrc_core_period, in ps (see mrc_period.sdc).
+create_clock -name core_clk -period $mrc_core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

@@ -1,5 +1,7 @@
 set constraints_dir [file dirname [info script]]
 
+source $constraints_dir/mrc_period.sdc
+
 source $constraints_dir/mrc_clocks.sdc
 
 # SCAN CLOCK

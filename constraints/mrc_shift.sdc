@@ -1,5 +1,7 @@
 set constraints_dir [file dirname [info script]]
 
+source $constraints_dir/mrc_period.sdc
+
 # SCAN CLOCK
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
