@@ -59,21 +59,35 @@ GDS_CELLS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 GDS_EMPTY   := fakeram_256x128 fakeram_256x64
 
-export DESIGN_TOP PLATFORM_DIR FLOW_SDC
+# GRADE
+# A grade of the block names its settings file (flow/grade_*.tcl), which
+# flow/config.tcl reads after its own settings, and the build of the release
+# that it replaces, whose pins and outline it keeps. Both are empty for
+# releases 1.0 and 1.1.
+FLOW_SETTINGS  ?=
+FLOW_REFERENCE ?=
+FLOW_REFERENCE_FILES := $(if $(FLOW_REFERENCE),$(FLOW_REFERENCE)/final.def $(FLOW_REFERENCE)/views/$(DESIGN_TOP).lef)
+
+# The core period of the design description, which the idle-ratio runs use.
+DESIGN_PERIOD_NS := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN)))
+
+export DESIGN_TOP PLATFORM_DIR FLOW_SDC FLOW_SETTINGS FLOW_REFERENCE
 export FLOW_BUILD := $(BUILD)
 
 # STAGE INPUTS
 # A stage is redone when the content of its inputs changes. Each stage keeps
 # a hash of its inputs, and the hash file is rewritten only when it differs,
 # so make compares the stage's output with the time of the last real change.
-FLOW_COMMON := flow/lib.tcl flow/config.tcl
-synth_inputs        = $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk
-floorplan_inputs    = $(BUILD)/synth.v $(FLOW_SDC) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON)
+# The mode files source the common constraint files, so all of them count.
+SDC_FILES   := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/lib.tcl flow/config.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+synth_inputs        = $(RTL_FILES) $(SYNTH_SDC) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+floorplan_inputs    = $(BUILD)/synth.v $(FLOW_SDC) flow/floorplan.tcl flow/scan.tcl $(FLOW_REFERENCE_FILES) $(FLOW_COMMON)
 pdn_inputs          = $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 global_place_inputs = $(BUILD)/pdn.odb $(FLOW_SDC) flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON)
 place_inputs        = $(BUILD)/global_place.odb $(FLOW_SDC) flow/place.tcl $(FLOW_COMMON)
 cts_inputs          = $(BUILD)/place.odb $(FLOW_SDC) flow/cts.tcl flow/report_clock.tcl $(FLOW_COMMON)
-route_inputs        = $(BUILD)/cts.odb $(FLOW_SDC) flow/route.tcl $(FLOW_COMMON)
+route_inputs        = $(BUILD)/cts.odb $(FLOW_SDC) flow/route.tcl $(FLOW_REFERENCE_FILES) $(FLOW_COMMON)
 eco_inputs          = $(BUILD)/route.odb $(FLOW_SDC) flow/eco.tcl $(FLOW_COMMON)
 eco_fix_inputs      = $(BUILD)/eco.odb $(FLOW_SDC) flow/eco_fix.tcl flow/eco.tcl $(FLOW_COMMON)
 final_inputs        = $(BUILD)/eco_fix.odb $(FLOW_SDC) flow/final.tcl $(FLOW_COMMON)
@@ -88,6 +102,7 @@ equiv_settings      = $(DESIGN_TOP) $(SYNTH_LIBS) $(MACRO_LIBS) $(EQUIV_CLOCKS) 
 include flow/views.mk
 include flow/idle.mk
 include eco/eco1.mk
+include flow/grade_1g1.mk
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -177,7 +192,7 @@ check-floorplan: $(foreach stage,$(FLOORPLAN_CHECK_STAGES),$(BUILD)/$(stage).odb
 # FINAL CHECKS
 # Clock insertion and skew, the rx lanes and the SLVT share on the routed
 # design, in mode func, one corner a session.
-FINAL_SDC := constraints/mrc_func.sdc
+FINAL_SDC ?= constraints/mrc_func.sdc
 check-final: $(BUILD)/final.odb flow/check_final.tcl flow/lanes.tcl flow/report_clock.tcl
 	@status=0; for corner in ss ff; do \
 	  FLOW_CORNER=$$corner FLOW_SDC=$(FINAL_SDC) $(call run_layout,flow/check_final.tcl) > $(BUILD)/logs/check_final_$$corner.log 2>&1 || status=1; \

@@ -54,10 +54,23 @@ if {$stage eq "floorplan"} {
   }
   set start_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
   set faults {}
-  if {abs($start_utilization - 100.0 * $utilization) > 1.0} {
-    lappend faults [format "%.1f %% against %.0f %%" $start_utilization [expr {100.0 * $utilization}]]
+  if {[info exists fixed_die]} {
+    # A grade keeps the die of the release that it replaces, and its
+    # utilization follows from that die.
+    lassign $fixed_die fixed_width fixed_height
+    set die_width [microns [$die dx]]
+    set die_height [microns [$die dy]]
+    if {abs($die_width - $fixed_width) > 0.0005 || abs($die_height - $fixed_height) > 0.0005} {
+      lappend faults [format "die %.3f x %.3f um against the fixed %.3f x %.3f um" $die_width $die_height $fixed_width $fixed_height]
+    }
+    verdict utilization $faults [format "%.1f %% on the fixed die %.3f x %.3f um (cells %.0f um2, macros %.0f um2)" \
+      $start_utilization $fixed_width $fixed_height $cell_area $macro_area]
+  } else {
+    if {abs($start_utilization - 100.0 * $utilization) > 1.0} {
+      lappend faults [format "%.1f %% against %.0f %%" $start_utilization [expr {100.0 * $utilization}]]
+    }
+    verdict utilization $faults [format "%.1f %% (cells %.0f um2, macros %.0f um2)" $start_utilization $cell_area $macro_area]
   }
-  verdict utilization $faults [format "%.1f %% (cells %.0f um2, macros %.0f um2)" $start_utilization $cell_area $macro_area]
 }
 
 # PIN SIDES

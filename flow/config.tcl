@@ -100,14 +100,23 @@ set slvt_limit     28.0                     ;# percent of standard cells
 set hold_corner    ff                       ;# loaded from the clock tree on
 set hold_cells     {HB*_ASAP7_75t_L}
 set hold_margin    10.0
+set hold_setup_margin 0.0                   ;# setup slack that hold repair keeps in hand
 set macro_hold_uncertainty 18.0             ;# clock's 10 ps and 8 ps more, on global routes
 
 # ECO
 # Sign-off read hold at FF up to 4 ps below the ECO's own figure on the same
 # wires, so the margin is set to leave it 10 ps or more.
 set eco_hold_margin 16.0                    ;# ps at FF on extracted wires
+set eco_setup_margin 0.0                    ;# ps at SS on extracted wires
 set eco_electrical_margin 5                 ;# percent of the slew and capacitance limits
 
 # FILL
 # Fill must match the threshold implant beside it, so both flavours are given.
 set fill_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# GRADE SETTINGS
+# A grade of the block (flow/grade_*.tcl, named by FLOW_SETTINGS) sets what
+# differs from the settings above, after them.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -295,7 +295,7 @@ estimate_parasitics -placement
 # SLVT stays barred, because hold needs no faster cells. Ends that already
 # meet the margin get no padding, which would otherwise double the delay cells.
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
 join_regions
 detailed_placement

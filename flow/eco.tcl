@@ -43,10 +43,10 @@ global_route -start_incremental
 # are repaired with a margin.
 unset_dont_use [get_lib_cells $repair_only]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin 0 -few_cells
+repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 set_dont_use [get_lib_cells $repair_only]
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $eco_margin -hold_missed_only
+repair_timing -hold -hold_margin $eco_margin -setup_margin $hold_setup_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
 
 foreach inst [$block getInsts] {

@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] lib.tcl]
 
 load_design eco_fix
 
+# PIN WINDOWS
+# The routing obstructions that kept a reference's pin windows free have
+# served their purpose once routing is done.
+set obstructions [[ord::get_db_block] getObstructions]
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+if {[llength $obstructions]} { puts "final: [llength $obstructions] routing obstructions removed" }
+
 # FILL
 filler_placement $fill_cells
 connect_supplies

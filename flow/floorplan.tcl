@@ -40,9 +40,18 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($aspect * $core_area) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+# A grade that drops into a parent built for another release keeps that
+# release's die (fixed_die, width and height in um) in place of the one that
+# its own cell area would give.
+if {[info exists fixed_die]} {
+  lassign $fixed_die fixed_width fixed_height
+  set core_width [expr {round(($fixed_width - 2 * $core_margin) / $site_width) * $site_width}]
+  set core_height [expr {round(($fixed_height - 2 * $core_margin) / $row_height) * $row_height}]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width [expr {round(sqrt($aspect * $core_area) / $site_width) * $site_width}]
+  set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]
@@ -333,7 +342,63 @@ incr all_ports [llength [all_outputs]]
 if {$placed_ports != $all_ports} {
   error "floorplan: $placed_ports of $all_ports ports belong to a pin group"
 }
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+
+# A grade takes every signal pin of the release that it replaces as it was
+# drawn there (pin_reference, that release's final DEF): layer, box and
+# status, so that the pins and their order stay those of the parent's view.
+proc place_reference_pins {def} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]} {
+    error "floorplan: no units in $def"
+  }
+  set scale [expr {[$block getDbUnitsPerMicron] / double($def_units)}]
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < $start} {
+    error "floorplan: no PINS section in $def"
+  }
+  set placed 0
+  foreach entry [split [string range $text $start $end] ";"] {
+    if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]} { continue }
+    if {[regexp {USE (POWER|GROUND)} $entry]} { continue }
+    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+        ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> status x y]} {
+      error "floorplan: pin $name of $def is not one placed box in orientation N"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: pin $name of $def is no port of the design"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] \
+      [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+      [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+    $bpin setPlacementStatus $status
+    incr placed
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    incr signal_ports
+    if {[llength [$bterm getBPins]] != 1} {
+      error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins after $def"
+    }
+  }
+  if {$placed != $signal_ports} {
+    error "floorplan: $placed pins in $def for $signal_ports signal ports"
+  }
+  puts "floorplan: $placed pins placed as in $def"
+}
+
+if {[info exists pin_reference]} {
+  place_reference_pins $pin_reference
+} else {
+  place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+}
 
 # CLOCK ROOTS
 # The core mux and root gate sit at the die center, and the receive and AHB

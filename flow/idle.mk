@@ -11,7 +11,10 @@ BENCH_DUT := dut
 WINDOW_FROM_NS_idle     := 2000
 WINDOW_FROM_NS_workload := 0
 
-IDLE_SDC        := constraints/mrc_func.sdc
+IDLE_SDC        ?= constraints/mrc_func.sdc
+# The simulations run the core at the design description's period, and the
+# check fails unless the SDC's core_clk has the same period.
+IDLE_PERIOD_NS  := $(DESIGN_PERIOD_NS)
 IDLE_SPEF       := $(BUILD)/views/mrc_tt.spef
 IDLE_LIMIT_PCT  := 15
 
@@ -24,7 +27,7 @@ include tools/idle.mk
 
 idle-ratio: $(BUILD)/final.odb $(IDLE_SPEF) $(IDLE_SIM_DIR)/idle.saif $(IDLE_SIM_DIR)/workload.saif \
             flow/idle_ratio.tcl $(IDLE_SDC) $(FLOW_COMMON)
-	@IDLE_SDC=$(IDLE_SDC) IDLE_SPEF=$(IDLE_SPEF) IDLE_SCOPE=$(BENCH_TOP)/$(BENCH_DUT) \
+	@IDLE_SDC=$(IDLE_SDC) IDLE_PERIOD_NS=$(IDLE_PERIOD_NS) IDLE_SPEF=$(IDLE_SPEF) IDLE_SCOPE=$(BENCH_TOP)/$(BENCH_DUT) \
 	  IDLE_ACTIVITY=$(IDLE_SIM_DIR)/idle.saif WORKLOAD_ACTIVITY=$(IDLE_SIM_DIR)/workload.saif \
 	  IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) IDLE_MIN_ANNOTATED_PCT=$(IDLE_MIN_ANNOTATED_PCT) \
 	  $(call run_layout,flow/idle_ratio.tcl) > $(BUILD)/logs/idle_ratio.log 2>&1; \

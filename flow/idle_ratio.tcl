@@ -49,6 +49,16 @@ read_db $database
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# CORE PERIOD
+# The simulations that gave the activity ran the core at IDLE_PERIOD_NS, and
+# the power is priced with the SDC's core_clk. The two must agree.
+set sdc_period_ps [get_property [get_clocks core_clk] period]
+set sim_period_ps [expr {1000.0 * $::env(IDLE_PERIOD_NS)}]
+puts [format "idle_ratio: core_clk period %.1f ps in %s, simulations at %.1f ps" $sdc_period_ps $sdc_file $sim_period_ps]
+if {abs($sdc_period_ps - $sim_period_ps) > 0.5} {
+  lappend failures [format "the simulations ran core_clk at %.1f ps and %s gives %.1f ps" $sim_period_ps $sdc_file $sdc_period_ps]
+}
+
 # Every driver is unannotated before the SPEF is read, so the first count
 # gives the number of nets that it should cover.
 with_output_to_variable before_spef report_parasitic_annotation

@@ -185,3 +185,59 @@ proc join_regions {} {
   }
   puts "regions: $joined added cells joined a region"
 }
+
+# REFERENCE ABSTRACT
+# The obstructions of another release's abstract, as a dict of layer to
+# boxes {x0 y0 x1 y1} in database units. A grade that drops into that
+# release's slot keeps its pin windows, which are the die less these boxes.
+proc reference_obstructions {lef} {
+  if {![file exists $lef] || [file size $lef] == 0} {
+    error "reference abstract $lef is missing or empty"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} {
+    error "reference abstract $lef has no OBS section"
+  }
+  set boxes [dict create]
+  set layer ""
+  foreach line [split [string range $text $start end] \n] {
+    if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      dict set boxes $layer {}
+    } elseif {[regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      if {$layer eq ""} { error "reference abstract $lef has a RECT before any LAYER" }
+      dict lappend boxes $layer [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      break
+    } elseif {[string trim $line] ni {"" OBS}} {
+      error "reference abstract $lef: unparsed line '$line'"
+    }
+  }
+  return $boxes
+}
+
+# Whether a box lies clear of every obstruction of a layer
+proc clear_of {box layer obstructions} {
+  if {![dict exists $obstructions $layer]} { return 0 }
+  lassign $box ax0 ay0 ax1 ay1
+  foreach other [dict get $obstructions $layer] {
+    lassign $other bx0 by0 bx1 by1
+    if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} { return 0 }
+  }
+  return 1
+}
+
+# The window of a pin box on a layer: the box grown by the layer's spacing,
+# and above the pin's own layer by two pitches more, within the die.
+proc pin_window {box pin_layer layer} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set reach [$tech_layer getSpacing]
+  if {$layer ne $pin_layer} { incr reach [expr {2 * [$tech_layer getPitch]}] }
+  set die [[ord::get_db_block] getDieArea]
+  lassign $box x0 y0 x1 y1
+  list [expr {max($x0 - $reach, [$die xMin])}] [expr {max($y0 - $reach, [$die yMin])}] \
+       [expr {min($x1 + $reach, [$die xMax])}] [expr {min($y1 + $reach, [$die yMax])}]
+}

@@ -15,7 +15,7 @@ set instance u_$top
 set margin   20.0                           ;# um of parent around the block
 set stack_spacing 0.5                       ;# um between pins reached from above
 set ring_gap 0.05                           ;# um between the block and the blocked ring
-set function_sdc [file normalize constraints/mrc_func.sdc]
+set function_sdc [file normalize [expr {[info exists ::env(PARENT_SDC)] ? $::env(PARENT_SDC) : {constraints/mrc_func.sdc}}]]
 set referenced_clocks {hclk core_clk}
 set reset_ports {core_rst_n rx_rst_n}
 
@@ -381,6 +381,8 @@ switch $step {
     set_propagated_clock [get_clocks -filter {is_virtual == false}]
 
     set channel [open $parent_dir/latency_$corner.tcl w]
+    # The core period of the mode's constraints, for the parent's clocks
+    puts $channel [list set mrc_core_period [get_property [get_clocks core_clk] period]]
     foreach clock $referenced_clocks {
       set reference [dict get [at_mean_arrival $clock] -reference_pin]
       set late [get_property $reference arrival_max_rise]

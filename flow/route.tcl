@@ -17,6 +17,34 @@ proc stop_on_overflow {report} {
   }
 }
 
+# PIN WINDOWS
+# A grade that drops into another release's slot keeps that release's pin
+# windows free of other nets, since a parent built for it may land a via
+# stack on any pin that its abstract opens. Each open window above a pin's
+# own layer gets a routing obstruction until the routing is done, and the
+# pin's own wire comes in on the pin's layer.
+if {[info exists pin_window_reference]} {
+  set reference [reference_obstructions $pin_window_reference]
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set layer [[$pin_box getTechLayer] getName]
+        set box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+        set upper_layers [lrange [dict keys $reference] [lsearch [dict keys $reference] $layer] end]
+        foreach upper [lrange $upper_layers 1 end] {
+          set window [pin_window $box $layer $upper]
+          if {![clear_of $window $upper $reference]} { break }
+          odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $upper] {*}$window
+          incr kept
+        }
+      }
+    }
+  }
+  puts "route: $kept pin windows above the pins kept free as in $pin_window_reference"
+}
+
 # GLOBAL ROUTE
 set congestion_report $build/reports/route_congestion.rpt
 file delete $congestion_report
@@ -45,7 +73,7 @@ set_clock_uncertainty -hold $macro_hold_uncertainty [get_pins $macro_clock_pins]
 for {set round 1} {$round <= 5} {incr round} {
   repair_design
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -hold_missed_only
   set_dont_use [get_lib_cells $hold_cells]
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts "route: repair round $round, $electrical slew and capacitance violations"

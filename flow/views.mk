@@ -7,6 +7,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_MODES   := func shift
 VIEW_MODE_CORNER := ss
 VIEW_SDCS    := $(wildcard constraints/*.sdc)
+MODE_SDC_PREFIX ?= constraints/mrc_
 
 VIEW_LEF     := $(VIEWS)/$(DESIGN_TOP).lef
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
@@ -18,10 +19,14 @@ VIEW_MODE_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sd
 # under the build folder leaves those lines out, and the committed files stay
 # as sign-off reads them.
 MODEL_SDC_DIR := $(VIEWS)/constraints
-MODEL_SDC     := $(MODEL_SDC_DIR)/mrc_func.sdc
+MODEL_SDC     := $(MODEL_SDC_DIR)/$(notdir $(MODE_SDC_PREFIX))func.sdc
 
 # STAGE INPUTS
-views_lef_inputs    = $(BUILD)/final.odb $(VIEW_SCRIPT) $(FLOW_COMMON)
+# A grade names the abstract of the release it replaces (VIEW_LEF_REFERENCE).
+# Its own abstract opens no window that the reference keeps closed, and must
+# then equal the reference, or the views fail.
+VIEW_LEF_REFERENCE ?=
+views_lef_inputs    = $(BUILD)/final.odb $(VIEW_SCRIPT) $(VIEW_LEF_REFERENCE) $(FLOW_COMMON)
 views_corner_inputs = $(BUILD)/final.odb $(VIEW_SDCS) $(VIEW_SCRIPT) $(FLOW_COMMON)
 views_mode_inputs   = $(BUILD)/final.odb $(VIEWS)/$(DESIGN_TOP)_$(VIEW_MODE_CORNER).spef $(VIEW_SDCS) $(VIEW_SCRIPT) $(FLOW_COMMON)
 $(foreach corner,$(VIEW_CORNERS),$(eval views_$(corner)_inputs = $$(views_corner_inputs)))
@@ -38,7 +43,10 @@ views: $(BUILD)/views.pass $(BUILD)/views_parent.pass
 
 $(VIEW_LEF): $(BUILD)/views_lef.hash
 	@echo "views: abstract"
-	@VIEW_KIND=lef $(call run_layout,$(VIEW_SCRIPT)) > $(BUILD)/logs/views_lef.log 2>&1 || { tail -20 $(BUILD)/logs/views_lef.log; exit 1; }
+	@VIEW_KIND=lef VIEW_LEF_REFERENCE=$(VIEW_LEF_REFERENCE) $(call run_layout,$(VIEW_SCRIPT)) > $(BUILD)/logs/views_lef.log 2>&1 || { tail -20 $(BUILD)/logs/views_lef.log; exit 1; }
+	@if [ -n "$(VIEW_LEF_REFERENCE)" ]; then \
+	  python3 scripts/compare_lef.py $(VIEW_LEF_REFERENCE) $@ || { rm -f $@; exit 1; }; \
+	fi
 
 $(MODEL_SDC): $(VIEW_SDCS)
 	@mkdir -p $(@D)
@@ -53,7 +61,7 @@ $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEWS)/$(DESIGN_TOP)_%.spef: $(BUILD)/views_%.has
 # The reference pins of the port delays are chosen on the slow corner.
 $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/views_%.hash
 	@echo "views: $* constraints"
-	@VIEW_KIND=sdc VIEW_MODE=$* FLOW_CORNER=$(VIEW_MODE_CORNER) VIEW_SDC=constraints/mrc_$*.sdc $(call run_layout,$(VIEW_SCRIPT)) > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
+	@VIEW_KIND=sdc VIEW_MODE=$* FLOW_CORNER=$(VIEW_MODE_CORNER) VIEW_SDC=$(MODE_SDC_PREFIX)$*.sdc $(call run_layout,$(VIEW_SCRIPT)) > $(BUILD)/logs/views_$*.log 2>&1 || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
 
 # Each timing model with the abstract, and the netlist with each corner's
 # SPEF and the mode's SDC, in a fresh session. The shift SDC is read at the
@@ -82,13 +90,13 @@ $(BUILD)/views_parent.pass: $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) 
 	@echo "views: the abstract and the timing models in a parent"
 	@for mode in $(PARENT_ROUTES); do \
 	  log=$(BUILD)/logs/parent_route_$$mode.log; \
-	  PARENT_STEP=route PARENT_ROUTE=$$mode FLOW_CORNER=$(PARENT_ROUTE_CORNER) $(call run_layout,$(PARENT_SCRIPT)) > $$log 2>&1; \
+	  PARENT_STEP=route PARENT_ROUTE=$$mode PARENT_SDC=$(MODE_SDC_PREFIX)func.sdc FLOW_CORNER=$(PARENT_ROUTE_CORNER) $(call run_layout,$(PARENT_SCRIPT)) > $$log 2>&1; \
 	  status=$$?; grep '^parent' $$log; test $$status -eq 0 || { tail -5 $$log; exit 1; }; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
 	  for step in block model; do \
 	    log=$(BUILD)/logs/parent_$${step}_$$corner.log; \
-	    PARENT_STEP=$$step FLOW_CORNER=$$corner $(call run_layout,$(PARENT_SCRIPT)) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    PARENT_STEP=$$step PARENT_SDC=$(MODE_SDC_PREFIX)func.sdc FLOW_CORNER=$$corner $(call run_layout,$(PARENT_SCRIPT)) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  done; \
 	  grep '^parent' $(BUILD)/logs/parent_model_$$corner.log; \
 	done

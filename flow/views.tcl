@@ -36,13 +36,6 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
-proc grown {box amount limit} {
-  lassign $box x0 y0 x1 y1
-  lassign $limit lx0 ly0 lx1 ly1
-  list [expr {max($x0 - $amount, $lx0)}] [expr {max($y0 - $amount, $ly0)}] \
-       [expr {min($x1 + $amount, $lx1)}] [expr {min($y1 + $amount, $ly1)}]
-}
-
 proc die_box {} {
   set die [[ord::get_db_block] getDieArea]
   list [$die xMin] [$die yMin] [$die xMax] [$die yMax]
@@ -158,6 +151,7 @@ proc abstract_openings {layers} {
   set stacked 0
   set signal_pins 0
   set short_stacks {}
+  set capped {}
 
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [[$bterm getNet] getName]
@@ -173,10 +167,7 @@ proc abstract_openings {layers} {
         incr signal_pins
         set reached ""
         foreach upper [lrange $layers [lsearch $layers $layer] end] {
-          set upper_layer [$tech findLayer $upper]
-          set reach [$upper_layer getSpacing]
-          if {$upper ne $layer} { incr reach [expr {2 * [$upper_layer getPitch]}] }
-          set window [grown $box $reach $die]
+          set window [pin_window $box $layer $upper]
           if {[overlaps $window $inner]} {
             error "views: the window of pin [$bterm getName] on $upper reaches past the searched band"
           }
@@ -187,6 +178,16 @@ proc abstract_openings {layers} {
               set blocker "$metal_net at [lmap value $metal_box { microns $value }]"
               break
             }
+          }
+          if {$blocker eq "" && [info exists ::reference_boxes] &&
+              ![clear_of $window $upper $::reference_boxes]} {
+            # A grade opens no window that the abstract of the release it
+            # replaces keeps closed, since the parent was built to that one.
+            if {$upper eq $layer} {
+              error "views: pin [$bterm getName] has no window on $layer in $::reference_lef"
+            }
+            set blocker "the reference abstract"
+            lappend capped "[$bterm getName] on $upper"
           }
           if {$blocker ne ""} { break }
           dict lappend holes $upper $window
@@ -206,6 +207,9 @@ proc abstract_openings {layers} {
   puts "views: $signal_pins signal pin shapes open on their layer, $stacked open up to [lindex $layers end]"
   if {[llength $short_stacks]} {
     puts "views: openings stop below [lindex $layers end] at [join $short_stacks {, }]"
+  }
+  if {[info exists ::reference_boxes]} {
+    puts "views: [llength $capped] windows kept closed as in $::reference_lef[expr {[llength $capped] ? ": [join $capped {, }]" : ""}]"
   }
   return $holes
 }
@@ -306,6 +310,10 @@ switch $view_kind {
     }
 
     set abstract_band [[ord::get_db_block] getDbUnitsPerMicron]   ;# 1 um
+    if {[info exists ::env(VIEW_LEF_REFERENCE)] && $::env(VIEW_LEF_REFERENCE) ne ""} {
+      set reference_lef $::env(VIEW_LEF_REFERENCE)
+      set reference_boxes [reference_obstructions $reference_lef]
+    }
     set holes [abstract_openings $layers]
     set channel [open $views/$top.lef w]
     puts -nonewline $channel [string range $text 0 $obstruction_start]
