@@ -285,3 +285,92 @@ cell and rerouting budgets.
        history's fanout into the entries, so the compare got its own
        register and the entries load from a copy of the history pair. Run
        r16 then read +18.2 ps of setup at SS and +13.4 ps of hold at FF
+
+Derivative: the 1.1 GHz grade (release 1.2)
+-------------------------------------------
+
+Release 1.2 is release 1.1's block with ``core_clk`` at 0.909 ns, in the same
+slot. The plan for it was reviewed once by reading only, against the
+requirements, the locked limits of the grade and release 1.1's sources and
+documents, before the grade was built. Each finding below came with a worked
+failing case, and the plan was fixed for each.
+
+The bench's root-gate wake test was worked at 0.909 ns and found sound.
+Counted in ``core_clk`` edges from the ``hclk`` edge that sets STATUS.DONE, a
+RUN written at the second ``hclk`` edge reaches the core on edge 19 or 20 and
+one written at the third on edge 24 or 25, while the gate closes on edge 21.
+The test therefore still sees the gate open in the first case and closed in
+the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - Only the core period changes, but release 1.1's constraints bound the
+       crossings in all four directions and both asynchronous reset pins at
+       1,000 ps, in func, shift and the flow's SDC. The locked limit allows
+       at most 0.909 ns, so the sign-off sdc check fails in both modes, and
+       the Gray pointer bits are no longer held within one core cycle. The
+       list of failing endpoints that the plan starts from was timed with the
+       1.0 ns bounds.
+     - high
+     - Every bound that follows the core period takes it from one variable.
+       The grade's SDC for each mode sets it to 909 ps and sources release
+       1.1's file, so the crossings and the reset pins are bounded at one
+       core period everywhere. The specification gives a parent's new share
+       of the reset bound, and the grade's first timing run lists the failing
+       endpoints again with the new bounds.
+     - Sign-off sdc, constrained and slack in both modes of ``mrc-1g1``.
+       Run r18, the grade's first run record, timing release 1.1's routed
+       database at 0.909 ns
+   * - G2
+     - The sign-off passes the period of the design description's first
+       clock to every bench run, and release 1.1's description gives 1.0 ns.
+       The power check then finds the workload at 1.0 ns against mode func at
+       0.909 ns and fails. ``make idle-ratio`` runs its idle and workload
+       simulations at the bench's default of 1.0 ns with the 1.0 GHz SDC, so
+       the grade's idle ratio would be measured at the wrong clock.
+     - high
+     - The grade's design description is written at build time from release
+       1.1's with ``core_clk`` at 0.909 ns, and the idle-ratio runs take the
+       grade's period and func SDC. The idle-ratio check prints the SDC's
+       period and the simulations' and fails when they differ. The locked
+       bench already takes its period from the sign-off.
+     - Sign-off bench, gatesim and power of ``mrc-1g1``, the power's period
+       at 0.909 ns. ``make idle-ratio`` on the grade's layout, whose log
+       names the period
+   * - G3
+     - The worst core paths at 0.909 ns run through the adaptation loop, from
+       the accumulators to the lane copy ``copy0``, a recursion of five stages
+       (``LOOP_DELAY = 5`` in the locked model, checked in the RTL). The
+       Viterbi add-compare-select is a one-cycle recursion. A register stage
+       added there changes the loop delay or the detector, and every adapting
+       case of the locked bench fails, so the plan's fallback of a new stage
+       cannot reach the paths that set the WNS.
+     - high
+     - The loop and the add-compare-select close without a new stage. Logic
+       may move between their existing stages, and their cones take the first
+       share of the SLVT budget. A new register stage is open only to
+       feed-forward paths, with the behaviour at the ports unchanged.
+     - Sign-off slack at SS in func of ``mrc-1g1``. The locked bench on any
+       patched RTL. The run records' failing paths by unit
+   * - G4
+     - The LEF abstract opens each pin's window upward only until it meets
+       another net's metal (134 of 170 pins open to M7 in r14). A fresh route
+       can lay a wire across a window that release 1.1's LEF gives as open,
+       and a parent built for release 1.1 then drops a via stack onto the pin
+       and shorts it. Keeping the ports, pins, pin order and outline does not
+       hold the windows free.
+     - high
+     - The router keeps release 1.1's pin windows free with routing
+       blockages over them. ``make 1g1-views`` compares the grade's LEF with
+       release 1.1's and fails on a difference, and until the two match the
+       integration notes list the changed pins.
+     - ``make 1g1-views`` (the grade's LEF against release 1.1's, failing on
+       a difference). The views read back in a parent

@@ -9,10 +9,11 @@ and re-detects the sector with an 8-state Viterbi detector. Equalized samples
 and decisions stream to the LDPC decoder.
 
 The block is one flat level, ``mrc``, in ASAP7. It runs at a 1.0 GHz core
-clock and holds about 50,000 placed cells and 24 SRAM macros. This document is
-the plan that the RTL, the reference model (``model/mrc_model.py``) and the
-testbench are built from. Ports and registers are in the interface document,
-and the reviewed faults are in the design review.
+clock and holds about 50,000 placed cells and 24 SRAM macros. Release 1.2 runs
+the same block at a 1.1 GHz core clock, as the last section sets out. This
+document is the plan that the RTL, the reference model (``model/mrc_model.py``)
+and the testbench are built from. Ports and registers are in the interface
+document, and the reviewed faults are in the design review.
 
 Normal operation
 ----------------
@@ -466,3 +467,160 @@ Modes
 ``scan_clk``. Each scan mux selects ``scan_clk`` when ``test_mode`` is 1, and
 each root gate is forced open by ``test_mode`` on its test enable. There are
 16 scan chains, stitched by the flow.
+
+The 1.1 GHz grade (release 1.2)
+-------------------------------
+
+Release 1.2 is a grade of release 1.1 for an SoC whose clock unit runs at
+1.1 GHz. It is the release 1.1 block, CHANGES included, with the same
+function, die, pins and pin order, and it drops into the same slot. Only the
+core period changes, from 1.0 ns to 0.909 ns, and with it every bound that is
+one core period or counts from one. A 36,000-sample pass then takes about
+16.4 us in place of 18 us.
+
+Every other requirement holds as written: the ``rx_clk``, ``hclk`` and
+``scan_clk`` rates, the clock uncertainties, the 5% OCV derate, the port
+budgets in ns, the ``core_clk`` insertion (350 ps) and skew (80 ps), the lane
+window (50 ps) and spread (40 ps), the idle ratio (15%), the SLVT share (28%),
+the IR drop (3%), the outline, about 50,000 cells and a pass within 18,500
+cycles. Rules given in cycles or in clock edges hold unchanged and take 9%
+less time. These include the adaptation loop's limit of 6 cycles, met with
+``LOOP_DELAY = 5``, the root gate latencies and the pass limit, which is now
+16.8 us. A capture writes one record word every 9.2 core cycles in place of
+8.4, which only adds margin.
+
+Budgets
+~~~~~~~
+
+The decoder link's delays of 400 ps at the inputs and 450 ps at the outputs
+are fixed in ns and count from the mean ``core_clk`` arrival at the port
+registers. The block's part of each path therefore loses the whole 91 ps. A
+stage of the adaptation loop, like any core register-to-register path, has
+the period less the 30 ps setup uncertainty. The 5% OCV derate and the flop's
+setup time come out of that as well.
+
+The crossings in all four directions and the wires from ``core_rst_n`` and
+``rx_rst_n`` to their synchronizers are bounded at one core period. The bound
+must follow the period, because it keeps the Gray pointer bits within one core
+cycle of each other. Inside the block the reset wires take about 200 ps at SS
+(parent check of ``make views`` on the layout of r14, and the release 1.1
+models read the same excess slack at the reset pins). A parent therefore kept
+its part of the 1,000 ps bound under 800 ps in release 1.1, and keeps it
+under 709 ps in the grade, 91 ps less. That share holds while the grade's
+reset wires stay within the same 200 ps, which the parent check of its views
+measures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - release 1.1 (ps)
+     - release 1.2 (ps)
+   * - ``core_clk`` period
+     - 1,000
+     - 909
+   * - core stage, period less setup uncertainty (adaptation loop included)
+     - 970
+     - 879
+   * - decoder link input path inside the block, period less 400 ps
+     - 600
+     - 509
+   * - decoder link output path inside the block, period less 450 ps
+     - 550
+     - 459
+   * - crossings, all four directions (``set_max_delay``)
+     - 1,000
+     - 909
+   * - ``core_rst_n`` and ``rx_rst_n`` to the synchronizers
+     - 1,000
+     - 909
+   * - a parent's share of the reset bound
+     - under 800
+     - under 709
+
+The adaptation loop (five stages) and the Viterbi add-compare-select (one
+cycle) are recursions and must close without a new register stage, because
+one would change the loop delay or the detector. Logic may move between their
+existing stages, and their cones take the first share of the SLVT budget. A
+new register stage is open only to feed-forward paths, such as the aligner,
+the branch metrics and the sequencer, and must leave the behaviour at the
+ports unchanged.
+
+SLVT budget
+~~~~~~~~~~~
+
+We hold SLVT to 10% of the cells, about 5,000 of the planned 50,000, well
+under the 28% that the requirement allows. Release 1.1 has 1.3% (658 of
+50,583 cells, run r16). Two costs set the budget.
+
+- Hold. An SLVT cell shortens every path through it, the short ones included.
+  Release 1.1 keeps +13.4 ps of hold at FF against the 10 ps aim and already
+  has 5,818 hold delay cells (run r16). SLVT on a cone with short branches
+  brings hold repair cells back, and with them more cells and more leakage.
+  SLVT therefore goes only to cones that stay critical at SS.
+- Idle power. An SLVT cell leaks about ten times an LVT cell at TT, while the
+  full-load power rises with the clock, by a factor of about 1.1.
+
+To bound the idle ratio we take all of the release 1.1 idle power as leakage,
+spread evenly over the cells. In units of an LVT cell's leakage, a cell then
+leaks 0.987 + 0.013 x 10 = 1.117 on average in release 1.1 and
+0.90 + 0.10 x 10 = 1.90 at the budget, 1.70 times as much. The idle power
+becomes at most 0.5063 x 1.70 = 0.861 mW. This bound holds because the part of
+the idle power that is the always-on clock grows only by 1.1. Full load
+becomes 13.2149 x 1.1 = 14.54 mW, and its own rise in leakage is left out,
+which only overstates the ratio. The release 1.1 figures are from ``make
+idle-ratio`` of run r17 on the macros' typical-only views. They and everything
+derived from them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - SLVT share
+     - leakage per cell (LVT = 1)
+     - idle (mW)
+     - full load (mW)
+     - idle ratio
+   * - release 1.1, run r17
+     - 1.3%
+     - 1.117
+     - 0.5063
+     - 13.2149
+     - 3.83%
+   * - release 1.2 at the budget, bound
+     - 10%
+     - 1.90
+     - 0.861 or less
+     - 14.54
+     - 5.9% or less
+   * - release 1.2 at the requirement's limit, bound
+     - 28%
+     - 3.52
+     - 1.60 or less
+     - 14.54
+     - 11.0% or less
+
+At the budget the idle ratio stays far under 15% even on this bound, while
+the full 28% would spend most of the margin.
+
+Build
+~~~~~
+
+The grade is built by ``make 1g1`` in ``build/1g1`` from the release 1.1
+sources, through the same flow scripts. Its settings (``flow/grade_1g1.tcl``)
+keep the release 1.1 die, 347.274 x 218.700 um, and the pins as drawn in the
+release 1.1 final DEF. Its constraints (``mrc_1g1_func.sdc``,
+``mrc_1g1_shift.sdc`` and ``mrc_1g1_flow.sdc``) set the core period to 909 ps
+and source the release 1.1 mode files, whose crossing and reset bounds take
+one core period. Releases 1.0 and 1.1 keep 1,000 ps.
+
+The grade's design description is written at build time from that of release
+1.1, with ``core_clk`` at 0.909 ns. The bench, gate-level and power runs of the
+sign-off and ``make idle-ratio`` take the period from it. The idle-ratio check
+prints the period of its SDC and that of its simulations, and fails when they
+differ. The sign-off configuration is ``mrc-1g1`` (``signoff/mrc_1g1.toml``).
+
+A parent built for release 1.1 must take the grade unchanged, pin windows
+included. The router keeps the release 1.1 pin windows free with routing
+blockages over them, and ``make 1g1-views`` compares the grade's LEF abstract
+with that of release 1.1 and fails on any difference.
