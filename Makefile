@@ -215,12 +215,14 @@ signoff-function:
 # The whole sign-off on a clean build: release 1.0's layout to GDS with its
 # repair stages, the command in both modes at every corner, and the
 # project's own checks of what the command does not measure; then the same
-# for ECO 1 (release 1.1), built on release 1.0's database (eco/eco1.mk).
+# for ECO 1 (release 1.1), built on release 1.0's database (eco/eco1.mk),
+# and for the 1.1 GHz grade (release 1.2, flow/grade_1g1.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The own checks run beside
 # the command, whose log is shown when it ends.
 SIGNOFF_FLAGS ?=
 signoff: signoff-mrc
 	@$(MAKE) --no-print-directory signoff-eco1
+	@$(MAKE) --no-print-directory signoff-1g1
 
 signoff-mrc: gds views
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
@@ -242,10 +244,11 @@ picture: $(BUILD)/final.odb
 	  klayout -zz -r scripts/layout_picture.py
 
 # CI
-# Every step runs, and the summary line counts them. The last two apply the
-# ECO 1 patch and run its model tests and the lock, design and bench checks
-# of its sign-off configuration.
-CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan signoff-early check-floorplan eco1-model-test eco1-function
+# Every step runs, and the summary line counts them. The ECO 1 steps apply
+# its patch and run its model tests and the lock, design and bench checks of
+# its sign-off configuration; the last step runs the same checks of the
+# 1.1 GHz grade, the bench at the grade's period.
+CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan signoff-early check-floorplan eco1-model-test eco1-function 1g1-function
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -108,6 +108,14 @@ set macro_hold_uncertainty 18.0             ;# clock's 10 ps and 8 ps more, on g
 # wires, so the margin is set to leave it 10 ps or more.
 set eco_hold_margin 16.0                    ;# ps at FF on extracted wires
 set eco_setup_margin 0.0                    ;# ps at SS on extracted wires
+set eco_macro_hold_uncertainty 0.0          ;# ps at the SRAM clock pins, 0 for the clock's own
+
+# Release 1.0's rounds lock every cell that stood before and then set every
+# locked cell PLACED, which frees the taps and the clock roots that the
+# floorplan fixed or locked. No later step moved them there. With
+# eco_keep_status, only the placed cells are locked and freed again, so that
+# the next round's setup repair cannot move the others.
+set eco_keep_status 0
 set eco_electrical_margin 5                 ;# percent of the slew and capacitance limits
 
 # FILL

@@ -12,6 +12,14 @@ foreach {name value} [list eco_from route eco_to eco eco_margin $eco_hold_margin
 load_design $eco_from
 set block [ord::get_db_block]
 
+if {$eco_macro_hold_uncertainty > 0} {
+  set macro_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_clock_pins [$inst getName]/clk }
+  }
+  set_clock_uncertainty -hold $eco_macro_hold_uncertainty [get_pins $macro_clock_pins]
+}
+
 # Extraction drops the router's patches, so the database is saved as it came
 # before anything is extracted. It stands when nothing needs mending.
 save_design $eco_to
@@ -49,13 +57,21 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_margin -setup_margin $hold_setup_margin -hold_missed_only
 set_dont_use [get_lib_cells $hold_cells]
 
+set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  if {![dict exists $before [$inst getName]]} { continue }
+  if {$eco_keep_status && [$inst getPlacementStatus] ne "PLACED"} { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 join_regions
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+if {$eco_keep_status} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+} else {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
 }
 check_placement
 connect_supplies

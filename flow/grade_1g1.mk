@@ -49,6 +49,17 @@ $(GRADE_DESIGN): $(ECO1_BUILD)/src/design.json $(GRADE_SDC)func.sdc scripts/grad
 1g1-handoff:
 	@$(GRADE_MAKE) handoff HANDOFF_NOTE=doc/handoff-1g1.rst
 
+# STARTING POINT
+# Setup of release 1.1's routed database at the grade's period, at SS with
+# its extracted parasitics (run r18). SURVEY_SPEF may name the sign-off's.
+SURVEY_SPEF ?= $(GRADE_REFERENCE)/views/mrc_ss.spef
+1g1-survey: 1g1-design
+	@mkdir -p $(GRADE_BUILD)/reports $(GRADE_BUILD)/logs
+	@FLOW_BUILD=$(GRADE_BUILD) FLOW_SDC=$(GRADE_SDC)func.sdc FLOW_CORNER=ss SURVEY_DB=$(GRADE_REFERENCE)/final.odb \
+	  SURVEY_SPEF=$(SURVEY_SPEF) SURVEY_OUT=$(GRADE_BUILD)/reports/survey_start.rpt \
+	  $(call run_layout,flow/timing_survey.tcl) > $(GRADE_BUILD)/logs/survey_start.log 2>&1 || { tail -20 $(GRADE_BUILD)/logs/survey_start.log; exit 1; }
+	@grep '^survey:' $(GRADE_BUILD)/logs/survey_start.log
+
 # SIGN-OFF
 # The lock, design and bench checks of the grade, the bench at its period,
 # for CI
@@ -59,11 +70,11 @@ $(GRADE_DESIGN): $(ECO1_BUILD)/src/design.json $(GRADE_SDC)func.sdc scripts/grad
 signoff-1g1: 1g1-views
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mrc-1g1 > $(SIGNOFF_OUT)/mrc-1g1.log 2>&1 & command=$$!; \
-	for check in check-final "sim-scan SCAN_STAGE=final" sim-reset idle-ratio "check-floorplan FLOORPLAN_CHECK_STAGES='floorplan global_place final'"; do \
+	for check in check-final "sim-scan SCAN_STAGE=final" sim-reset idle-ratio check-floorplan "check-floorplan FLOORPLAN_CHECK_STAGES=final"; do \
 	  $(GRADE_MAKE) $$check || { echo "signoff-1g1: $$check FAILED"; status=1; }; \
 	done; \
 	wait $$command || status=1; \
 	cat $(SIGNOFF_OUT)/mrc-1g1.log; \
 	exit $$status
 
-.PHONY: 1g1-design 1g1 1g1-views 1g1-picture 1g1-handoff 1g1-function signoff-1g1
+.PHONY: 1g1-design 1g1-survey 1g1 1g1-views 1g1-picture 1g1-handoff 1g1-function signoff-1g1

@@ -21,6 +21,14 @@ set setup_margin      25.0
 set hold_setup_margin 15.0
 set eco_setup_margin  15.0
 
+# Sign-off's parasitics gave the SRAM write data inputs up to 8.8 ps less
+# hold at FF than the flow's extraction (run r19), against up to 4 ps in
+# release 1.0, and no other endpoint differed so. The second round's repair
+# then lost 7.5 ps once its delay cells were routed (run r20). The ECO
+# rounds give those pins' clock 15 ps more hold uncertainty than the clock's
+# own 10 ps.
+set eco_macro_hold_uncertainty 25.0
+
 # FINAL CHECKS
 # The grade's own SLVT budget, well under the 28% allowed (specification,
 # "The 1.1 GHz grade (release 1.2)")
@@ -29,3 +37,9 @@ set slvt_limit     10.0
 # ROUTING
 # Release 1.1's abstract, whose pin windows the router keeps free
 set pin_window_reference $::env(FLOW_REFERENCE)/views/mrc.lef
+
+# ECO ROUNDS
+# The grade's setup repair in the second round moves cells, and with release
+# 1.0's rounds it moved 292 taps and left 1,581 cells out of a tap's reach
+# (run r19).
+set eco_keep_status 1
