@@ -374,3 +374,17 @@ the second.
        integration notes list the changed pins.
      - ``make 1g1-views`` (the grade's LEF against release 1.1's, failing on
        a difference). The views read back in a parent
+
+The sign-off run of the grade's first layout (run r19) did not bear out the
+review's reading of the wake test. The bench counts ``core_clk`` cycles from
+the AHB address phase of the command to the first beat, and the command
+register is written one ``hclk`` period later. At 1.0 ns that period is
+exactly 4 core cycles, while at 0.909 ns it spans 4 or 5 core edges
+depending on phase, so every count carries a cycle of jitter. Release 1.1's
+unchanged RTL read 72 cycles with the gate closed against 70 with it held
+open, and 71 against 70 for two RUNs that both find the gate open. The same
+bench build passes both checks at 0.87, 0.889, 0.9 and 1.0 ns and fails one
+or both at 0.8, 0.92 and 0.95 ns. The bench is locked for the grade, so the
+run test=rx_reset and the checks that need every run to pass (coverage,
+mutants and the gate-level runs of that test) stay on the pending list with
+this reason.
