@@ -207,7 +207,7 @@ proc reference_obstructions {lef} {
   foreach line [split [string range $text $start end] \n] {
     if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
       dict set boxes $layer {}
-    } elseif {[regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    } elseif {[regexp {^\s*RECT\s+(-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) ;\s*$} $line -> x0 y0 x1 y1]} {
       if {$layer eq ""} { error "reference abstract $lef has a RECT before any LAYER" }
       dict lappend boxes $layer [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
     } elseif {[regexp {^\s*END\s*$} $line]} {

@@ -182,3 +182,46 @@ repository.
    * - CHANGES checks of the release 1.1 testbench
      - eleven scratch copies of the patched RTL, each changed by hand
      - each run failed as listed in the verification notes, Release 1.1
+   * - abstract against release 1.1's (``scripts/compare_lef.py``, in
+       ``make 1g1-views``)
+     - release 1.1's abstract with the first obstruction of every layer
+       moved by 1 nm, and one with a corner of ``dec_ready``'s pin changed
+     - ``obstructions on M1 differ`` (and on every other layer) and ``pin
+       dec_ready differs``, then ``... differs from build/eco1/views/mrc.lef``,
+       exit 1 each time
+   * - reference abstract reader (``reference_obstructions`` in
+       ``flow/lib.tcl``, used by the grade's routing and views)
+     - release 1.1's abstract with the first rectangle of each layer given a
+       non-numeric coordinate
+     - ``reference abstract ...: unparsed line '     RECT  zero 0.000 347.274
+       218.700 ;'``, exit 1. A first version read any word there and stopped
+       later with a Tcl error, and now names the line
+   * - reference pins of the grade's floorplan (``flow/floorplan.tcl``)
+     - release 1.1's final DEF with the placement line of ``core_clk``
+       removed
+     - ``floorplan: port core_rst_n has 0 pins after ...``, exit 1
+   * - fixed die of the grade (``make check-floorplan``)
+     - the grade's settings with the fixed die 0.27 um taller than the
+       floorplan database's
+     - ``floorplan utilization: FAIL: 1 faults: die 347.274 x 218.700 um
+       against the fixed 347.274 x 218.970 um``, exit 1
+   * - core period of the idle-ratio runs (``make idle-ratio``)
+     - the grade's layout and func SDC with ``IDLE_PERIOD_NS=1.0``
+     - ``idle_ratio: FAIL, the simulations ran core_clk at 1000.0 ps and
+       constraints/mrc_1g1_func.sdc gives 909.0 ps``, exit 2
+   * - grade's design description (``scripts/grade_design.py``)
+     - release 1.1's func SDC, which sets no core period of its own
+     - ``grade_design: constraints/mrc_func.sdc sets mrc_core_period 0 times,
+       once expected``, exit 1
+   * - setup survey (``flow/timing_survey.tcl``)
+     - its own first version, whose pattern missed the cell name that the
+       timer prints after each endpoint
+     - ``survey: unparsed line 'u_adapt.copy0[2][33]$_DFF_P_/D
+       (SDFHx1_ASAP7_75t_L) 1146.57 1220.12  -73.56 (VIOLATED)'``, exit 1
+   * - hand-off tables (``scripts/handoff_tables.py``), core period
+     - the grade's idle-ratio log with the simulations' period changed to
+       1000.0 ps; before that, the script's earlier version on the log that
+       first carried the period line
+     - ``handoff: FAIL, ...idle_ratio.log:29: the SDC and the simulations
+       differ in period``, and ``unparsed line: idle_ratio: core_clk period
+       909.0 ps ...``, exit 1 each time with the note unchanged

@@ -26,6 +26,7 @@ RATIO_LINE = re.compile(r"idle_ratio ([\d.]+)$")
 VERDICT_LINE = re.compile(r"idle_ratio: PASS, at most ([\d.]+)%$")
 FAIL_LINE = re.compile(r"idle_ratio: FAIL, ")
 PARASITICS_LINE = re.compile(r"idle_ratio: parasitics for \d+ of \d+ drivers")
+PERIOD_LINE = re.compile(r"idle_ratio: core_clk period ([\d.]+) ps in \S+, simulations at ([\d.]+) ps$")
 LIBRARY_LINE = re.compile(r"asap7sc7p5t_\w+?_(SS|TT|FF)_nldm")
 
 
@@ -89,6 +90,7 @@ def idle_figures(logs):
     cells = {}
     ratio = None
     limit = None
+    period = None
     corners = set()
     for number, line in enumerate(read_log(path), 1):
         if line.startswith("read ") and "/lib/NLDM/" in line:
@@ -110,6 +112,12 @@ def idle_figures(logs):
         if match:
             ratio = float(match.group(1))
             continue
+        match = PERIOD_LINE.match(line)
+        if match:
+            if match.group(1) != match.group(2):
+                raise LogError(f"{path}:{number}: the SDC and the simulations differ in period: {line}")
+            period = float(match.group(1))
+            continue
         match = VERDICT_LINE.match(line)
         if match:
             limit = float(match.group(1))
@@ -124,9 +132,11 @@ def idle_figures(logs):
             raise LogError(f"{path}: no figures for the {window} window")
     if ratio is None or limit is None:
         raise LogError(f"{path}: no ratio or no verdict")
+    if period is None:
+        raise LogError(f"{path}: no core_clk period")
     if len(corners) != 1:
         raise LogError(f"{path}: standard-cell libraries of corners {sorted(corners) or 'none'}, one expected")
-    return windows, cells, ratio, limit, corners.pop()
+    return windows, cells, ratio, limit, corners.pop(), period
 
 
 def paragraph(text):
@@ -175,11 +185,12 @@ def tables(logs, run, commit, window_starts):
     lines += list_table(header, rows + [verdicts, spreads])
     lines.append("")
 
-    windows, cells, ratio, idle_limit, corner = idle_figures(logs)
+    windows, cells, ratio, idle_limit, corner, period = idle_figures(logs)
     lines += ["Idle ratio", "~~~~~~~~~~", ""]
     lines += paragraph(f"Standard-cell power on the final netlist at {corner} with extracted parasitics, "
-                       "macros left out, from ``make idle-ratio``. The figures are estimates, since the cells "
-                       "around the SRAM macros are timed on the macros' typical-only views.")
+                       f"macros left out, with ``core_clk`` at {period:g} ps in the simulations and the SDC, "
+                       "from ``make idle-ratio``. The figures are estimates, since the cells around the SRAM "
+                       "macros are timed on the macros' typical-only views.")
     rows = []
     for window, name in (("idle", "idle"), ("workload", "full load")):
         start = window_starts[window]
