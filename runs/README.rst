@@ -201,6 +201,42 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 50,201 and 50,583
      - 7,320 and 7,385
+   * - `r18 <r18-grade-start.rst>`_
+     - 7ebcee5 (release 1.1), timed at 0.909 ns
+     - release 1.1's routed database with the grade's constraints, SS,
+       sign-off parasitics: the grade's starting point
+     - -73.6
+     - -14,097
+     - -73.6
+     - not run
+     - 0
+     - not run
+     - 50,583
+     - 7,385
+   * - `r19 <r19-grade-first-layouts.rst>`_
+     - 1.1 GHz grade, b1e7069
+     - three layouts of the grade; whole sign-off of the third: SIGNOFF
+       FAIL (taps, hold at FF, locked bench, no record row)
+     - +17.4 (sign-off, worst of all)
+     - 0
+     - +17.4
+     - +8.3 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 53,919
+     - 7,715
+   * - `r20 <r20-grade-signoff-open.rst>`_
+     - 1.1 GHz grade, 0cf2375
+     - taps kept fixed and SRAM hold margin; whole sign-off with
+       ``--record``: SIGNOFF OPEN, only the locked bench's pending rows open
+     - +17.4 (sign-off, worst of all)
+     - 0
+     - +17.4
+     - +14.1 ps (sign-off, worst of all)
+     - 0
+     - 0 (beyond stock rules)
+     - 54,362
+     - 7,746
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

@@ -13,6 +13,20 @@ mrc,setup_slack_ns,0.018185
 mrc,synth_cells,42019
 mrc,timed_endpoints,37293
 mrc,wire_length_um,644318
+mrc-1g1,bench_pass_cycles,18094
+mrc-1g1,cell_area_um2,7745.74
+mrc-1g1,core_area_um2,73522.5
+mrc-1g1,die_area_um2,75948.8
+mrc-1g1,excepted_endpoints,3736
+mrc-1g1,exceptions,16
+mrc-1g1,hold_slack_ns,0.014051
+mrc-1g1,max_delays_ns,0.909
+mrc-1g1,period_ns,0.909
+mrc-1g1,power_mw,145.012
+mrc-1g1,setup_slack_ns,0.017449
+mrc-1g1,synth_cells,44443
+mrc-1g1,timed_endpoints,37763
+mrc-1g1,wire_length_um,669654
 mrc-eco1,bench_pass_cycles,18094
 mrc-eco1,cell_area_um2,7385.43
 mrc-eco1,core_area_um2,73522.5
