@@ -11,6 +11,105 @@ flow built the layout. The block's own figures come from ``make
 check-final``, ``make idle-ratio`` and ``make views`` on the layout of r14,
 and each line names the one it came from.
 
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is release 1.1's block with ``core_clk`` at 0.909 ns, for an SoC
+whose clock unit runs at 1.1 GHz. It drops into release 1.1's slot: the
+function, the register map, the ports, the pins, their order, the outline
+and the abstract are release 1.1's. The layout inside is new (``make 1g1``),
+so the netlist, the timing models, the SPEF, the SDC's reference pins and
+the scan chains are the grade's own. The figures below come from ``make
+1g1-views``, ``make check-final`` and ``make idle-ratio`` on the grade's
+layout of run r20 (commit 0cf2375), whose views are in
+``build/1g1/views/``. The grade is not signed off: the sign-off run r20
+ended SIGNOFF OPEN on the locked testbench alone (Known weaknesses, below).
+
+- Period and bounds. The SDC of both modes (``mrc_func.sdc`` and
+  ``mrc_shift.sdc`` of ``make 1g1-views``, written from
+  ``constraints/mrc_1g1_*.sdc``) gives ``core_clk`` a period of 909 ps and
+  bounds every crossing, in all four directions, and both asynchronous
+  resets at 909 ps. The other clocks, uncertainties, derates, drivers, loads
+  and port budgets in ns are release 1.1's.
+- Decoder link. Its 400 ps input and 450 ps output delays are unchanged, so
+  the block keeps 509 ps for an input path and 459 ps for an output path
+  (specification, The 1.1 GHz grade). The parent's timing of the link does
+  not change.
+- Resets. The block's own wires from ``core_rst_n`` and ``rx_rst_n`` to
+  their synchronizers take up to 249.2 and 180.9 ps at SS (the model's slack
+  minus the block's at those pins, parent check of ``make 1g1-views``). A
+  parent must keep its own part of the 909 ps bound under 650 ps at SS for
+  ``core_rst_n`` and under 720 ps for ``rx_rst_n``. Release 1.1's figure of
+  800 ps was 91 ps more, and it was itself looser than its own measurement
+  (268.5 ps inside at SS, so 731 ps).
+- Abstract. The LEF of ``make 1g1-views`` equals release 1.1's byte for byte
+  (``scripts/compare_lef.py``, which fails the target on any difference).
+  The router kept release 1.1's open pin windows free of other nets with
+  routing obstructions, and the abstract writer opens no window that release
+  1.1's keeps closed. At 18 windows the grade's metal would have allowed
+  more than release 1.1's abstract gives (listed in the abstract's log), and
+  those stay closed. The GDS is 347.274 x 218.700 um with 40 layers, and the
+  parent routes of the abstract ended with 0 routing violations and 0 wiring
+  faults in all three modes.
+- SDC reference pins. The port budgets count from one register clock pin
+  near the mean arrival, and the grade's tree puts that mean earlier than
+  release 1.1's by about 30 ps for ``core_clk`` at SS. A parent that
+  balanced its tree to release 1.1's arrivals must take these.
+- Netlist and SPEF. Read back with ``mrc_func.sdc``, 61,026 of 61,105
+  drivers are annotated. The worst setup is +15.1, +152.4 and +171.1 ps and
+  the worst hold +35.7, +24.0 and +15.3 ps at SS, TT and FF. With
+  ``mrc_shift.sdc`` at SS, setup is +666.2 ps and hold +35.6 ps.
+- Power. On the workload at TT with ``core_clk`` at 0.909 ns the block draws
+  145.0 mW, of which 130.4 mW are the SRAMs' at the specification's figures
+  (estimate, sign-off r20); release 1.1 drew 137.3 mW. The standard cells
+  draw 14.65 mW on the workload and 0.528 mW idle, an idle ratio of 3.61%
+  (estimate). The IR drop is 0.59% (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, release 1.2
+     - SS late, early (ps)
+     - TT late, early (ps)
+     - FF late, early (ps)
+   * - ``hclk``
+     - 190.7, 162.6
+     - 143.9, 125.5
+     - 118.8, 103.9
+   * - ``core_clk``
+     - 271.8, 232.6
+     - 206.8, 175.7
+     - 169.5, 145.3
+
+Timing models of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner's model was compared with release 1.1's by
+``scripts/compare_liberty.py``. Both have the same 170 pins and 317 arcs,
+and every arc moved, as expected of a new layout. The largest changes are
+on the decoder outputs and the scan outputs, whose clock-to-output became up
+to 152 ps shorter at SS (``scan_out[11]``, 642.7 to 490.5 ps), and on the
+AHB setup checks, up to 113 ps longer at SS (``hwdata[1]``, 339.8 to
+452.9 ps) against a 4 ns period. The model's ``core_clk`` minimum period is
+894 ps at SS (988 ps in release 1.1), 638 ps at TT and 501 ps at FF.
+
+The parent check finds the grade's models as close to the block as release
+1.1's. Over the 122 timed ports, with the reset pins left out, the model
+minus the block lies between -3.4 and +41.3 ps for setup and -10.6 and
++9.2 ps for hold at SS, and within -0.3 to +25.3 ps and -9.0 to +6.1 ps at
+TT and -0.3 to +18.5 ps and -8.5 to +4.5 ps at FF. The largest optimism is
+again at ``hrdata`` and the only pessimism beyond a few ps at ``hresetn``.
+
+Scan chains of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's flow stitched its own 16 chains by location: 7,781 flops, 486
+or 487 flops to a chain, and 12 lockup latches. Chains 3, 6, 9, 12 and 15
+hold an odd count and invert, the others do not. The test program must take
+the grade's chains, which share nothing with release 1.1's but their ports.
+The scan shift simulation of the grade's final netlist passed through all
+16 chains.
+
 Release 1.1
 -----------
 
@@ -636,6 +735,19 @@ Known weaknesses
   SPEF and ``mrc_shift.sdc``.
 - The rx root gate held open raises the idle ratio only from 2.96% to 4.76%
   (build of r07's flow), so no check catches that fault.
+- The 1.1 GHz grade is not signed off. Release 1.1's testbench, locked for
+  the grade, fails its two root-gate wake checks at 0.909 ns on release
+  1.1's unchanged RTL, since its cycle counts from an AHB address phase move
+  by a cycle with the ``hclk`` phase when the ratio of the clocks is not
+  whole (runs r19 and r20). Coverage, the mutant draw and the gate-level runs
+  of that test cannot be judged while it fails.
+- The grade's thinnest margins are hold at FF, +14.1 ps, and setup at SS,
+  +17.4 ps in func (r20). Its ``core_clk`` skew at SS is 67.3 ps against the
+  80 ps limit, where release 1.1 had 35.3 ps, because the grade's tree spends
+  skew on setup.
+- The grade's port budgets count from a ``core_clk`` arrival about 30 ps
+  earlier than release 1.1's, so a parent balanced to release 1.1 must move
+  its tree, or lose that much on the decoder link.
 
 Firmware sequence
 -----------------

@@ -502,13 +502,12 @@ setup time come out of that as well.
 The crossings in all four directions and the wires from ``core_rst_n`` and
 ``rx_rst_n`` to their synchronizers are bounded at one core period. The bound
 must follow the period, because it keeps the Gray pointer bits within one core
-cycle of each other. Inside the block the reset wires take about 200 ps at SS
-(parent check of ``make views`` on the layout of r14, and the release 1.1
-models read the same excess slack at the reset pins). A parent therefore kept
-its part of the 1,000 ps bound under 800 ps in release 1.1, and keeps it
-under 709 ps in the grade, 91 ps less. That share holds while the grade's
-reset wires stay within the same 200 ps, which the parent check of its views
-measures.
+cycle of each other. A parent's share of the reset bound is the bound less
+the block's own wire to the synchronizers. Release 1.1's integration notes
+gave it as under 800 ps, 91 ps more than the grade allows on that basis. The
+parent check of the grade's views (run r20) measures the block's own part at
+up to 249.2 ps for ``core_rst_n`` and 180.9 ps for ``rx_rst_n`` at SS, so a
+parent keeps its part under 650 and 720 ps.
 
 .. list-table::
    :header-rows: 1
@@ -535,8 +534,8 @@ measures.
      - 1,000
      - 909
    * - a parent's share of the reset bound
-     - under 800
-     - under 709
+     - under 800 (release 1.1's notes)
+     - under 650 (``core_rst_n``), 720 (``rx_rst_n``)
 
 The adaptation loop (five stages) and the Viterbi add-compare-select (one
 cycle) are recursions and must close without a new register stage, because
