@@ -53,7 +53,10 @@ setup repairs aim past the limit. Setup repair at placement and after the
 tree changed nothing in any layout: its first endpoint,
 ``u_decision_store.next_bits[3]``, an SRAM read that only the tree's macro
 clocks can mend, stops it before it starts. The first repair round on
-extracted wires did the work.
+extracted wires did the work. So detailed routing started from a global
+route whose estimate read -32 ps at SS, against the plan's rule of starting
+it only with timing nearly met. The extraction after detailed routing read
+-20 ps, and the whole flow takes about 3 minutes.
 
 Sign-off of layout C
 --------------------
