@@ -37,6 +37,11 @@ final layout, and ``make check-final``, ``make idle-ratio``, the scan shift
 simulation of every chain, the reset simulation, the floorplan rules and
 ``make 1g1-views`` passed on the same layout.
 
+The release run r21 (``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 67de55b) rebuilt the grade with r20's final DEF byte for
+byte and repeated every figure, and the release bars failed it on the same
+bench items alone. The tables below are written from r21's logs.
+
 The thinnest margins are hold at FF, +14.1 ps in both modes, and setup at
 SS, +17.4 ps in func, on the adaptation loop's stage t (r20). Paths through
 the SRAM macros, the power (145.0 mW on the workload at TT) and the IR drop
@@ -50,7 +55,7 @@ lane or a line it cannot read, and leaves this file unchanged.
 
 .. generated tables begin
 
-Figures of run r20, commit 0cf2375.
+Figures of run r21, commit 67de55b.
 
 Receive lanes
 ~~~~~~~~~~~~~

@@ -237,6 +237,19 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 0 (beyond stock rules)
      - 54,362
      - 7,746
+   * - `r21 <r21-release.rst>`_
+     - 67de55b
+     - ``make signoff`` with ``--release`` from a clean clone: releases 1.0
+       and 1.1 SIGNOFF PASS again; the grade SIGNOFF FAIL on the pending
+       bench items alone
+     - +17.4 (grade), +18.2 (1.0, 1.1)
+     - 0
+     - +17.4
+     - +14.1 ps (grade), +12.8 and +13.4 ps
+     - 0
+     - 0 (beyond stock rules)
+     - 50,201, 50,583 and 54,362
+     - 7,320, 7,385 and 7,746
 
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
