@@ -64,5 +64,15 @@ The summaries and timing items of the three runs are in
 ``runs/signoff-r21/``. The grade's hand-off tables were written again from
 r21's logs (``doc/handoff-1g1.rst``), and no figure changed.
 
+Further DRC draws
+-----------------
+
+The sign-off's DRC runs its deck on 154 of the die's 770 windows. On the
+grade's layout (final DEF 3d48b97b, the same in r20 and r21) it ran three
+more draws, ``signoff run signoff/mrc_1g1.toml --only drc --seed N`` with N
+of 2, 3 and 4, 8 minutes each. All three passed with no marker beyond the
+rules that stock blocks break too. How far the draws overlap was not
+recorded, so at most 616 of the 770 windows were checked.
+
 Release 1.2 is therefore not made: its layout, views and hand-off are
 complete and repeatable from committed files, and it waits on the bench.
