@@ -298,7 +298,14 @@ updates LEN_r. RUN aligns the records, runs the passes and ends when the last
 pass's last beat has transferred and its decisions are written. It then sets
 DONE, updates OFFSETS and, from release 1.1, CHANGES, and copies the adapted
 accumulators into the COEF registers. These registers and STATUS.DONE change
-on the same ``hclk`` edge.
+on the same ``hclk`` edge, and ``irq`` rises on it when its cause is enabled.
+
+A command's timing counts from the ``hclk`` edge that ends its CMD write's
+data phase, after the wait state: CMD is written on that edge. The first
+beat of a RUN follows a fixed number of core_clk edges after it, when it lies
+clear of core_clk edges, and one more when the command finds the core root
+gate closed. The specification's Root gate latency section gives the edges
+on which the gate closes and on which a command's request reaches it.
 
 A command is refused, with ERROR and STATUS.REFUSED, when BUSY is 1, when
 CORE_READY is 0, when OP or RECORD is not valid, or for RUN when LEN1 is 0.

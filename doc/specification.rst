@@ -415,6 +415,26 @@ A request opens a closed gate on the next edge of its clock. A command that
 finds the core gate closed therefore starts exactly one core_clk cycle later
 than one that finds it open, for example one held open by an rx reset.
 
+The edges of these latencies are exact as follows. No figure above depends
+on them.
+
+- A command's reference edge is the ``hclk`` edge that ends its CMD write's
+  data phase, after the write's wait state. CMD is written and the request
+  raised on that edge.
+- The two synchronizer flops on the ungated core_clk take the request on the
+  first and second core_clk edges after the reference edge, and the core
+  gate's controller takes it on the third.
+- The command finds the core gate open if the gate's enable has not fallen
+  before that third edge, that is, if the edge on which it falls is the third
+  edge or a later one. Otherwise the gate opens on the third edge and the
+  command starts one cycle later.
+- A command starts, for a RUN, on the core_clk edge on which ``dec_valid``
+  first rises. Its latency is the number of core_clk edges after the
+  reference edge up to that one, for a reference edge that lies clear of
+  core_clk edges.
+- Edges counted after an ``hclk`` edge, as in the table above, include a
+  core_clk edge that coincides with it at the pins.
+
 Crossings
 ~~~~~~~~~
 
