@@ -218,11 +218,16 @@ signoff-function:
 # for ECO 1 (release 1.1), built on release 1.0's database (eco/eco1.mk),
 # and for the 1.1 GHz grade (release 1.2, flow/grade_1g1.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The own checks run beside
-# the command, whose log is shown when it ends.
+# the command, whose log is shown when it ends. Every configuration is run
+# even when an earlier one fails, and the target fails if any of them did:
+# a layout that cannot be built fails every configuration built on it.
 SIGNOFF_FLAGS ?=
-signoff: signoff-mrc
-	@$(MAKE) --no-print-directory signoff-eco1
-	@$(MAKE) --no-print-directory signoff-1g1
+signoff:
+	@status=0; \
+	for target in signoff-mrc signoff-eco1 signoff-1g1; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 signoff-mrc: gds views
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
