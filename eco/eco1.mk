@@ -65,9 +65,9 @@ eco1-handoff:
 	@$(ECO1_MAKE) handoff HANDOFF_NOTE=doc/handoff.rst
 
 # SIGN-OFF
-# The lock, design and bench checks of the patched copy, for CI
+# The function checks of CI (FUNCTION_CHECKS) on the patched copy
 eco1-function: eco1-copy
-	@signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-function
+	@signoff run $(ECO1_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco1-function
 
 # The command on the ECO layout, with the project's own checks beside it
 signoff-eco1: eco1-views

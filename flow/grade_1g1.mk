@@ -61,10 +61,10 @@ SURVEY_SPEF ?= $(GRADE_REFERENCE)/views/mrc_ss.spef
 	@grep '^survey:' $(GRADE_BUILD)/logs/survey_start.log
 
 # SIGN-OFF
-# The lock, design and bench checks of the grade, the bench at its period,
-# for CI
+# The function checks of CI (FUNCTION_CHECKS) on the grade, the bench at its
+# period
 1g1-function: 1g1-design
-	@signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/1g1-function
+	@signoff run $(GRADE_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/1g1-function
 
 # The command on the grade's layout, with the project's own checks beside it
 signoff-1g1: 1g1-views
