@@ -388,3 +388,53 @@ or both at 0.8, 0.92 and 0.95 ns. The bench is locked for the grade, so the
 run test=rx_reset and the checks that need every run to pass (coverage,
 mutants and the gate-level runs of that test) stay on the pending list with
 this reason.
+
+Fault found after release 1.2's layouts: the root-gate checks of the bench
+--------------------------------------------------------------------------
+
+Runs r19 to r21 showed the fault in the testbench described above. It was
+worked again against the specification's Root gate latency section, and the
+bench's two root-gate checks were rewritten. The RTL, the model, the cases,
+the constraints and the flow did not change. Run r22 records the evidence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - B1
+     - The wake check counts ``core_clk`` cycles from the ``hclk`` edge of a
+       CMD write's address phase. CMD is written and its request raised two
+       ``hclk`` edges later, at the end of the data phase after its wait
+       state, so each count holds two ``hclk`` periods of phase. At
+       0.909 ns (4.4 core cycles to an ``hclk`` period) release 1.1's
+       unchanged RTL reads 72 cycles with the gate closed against 70 held
+       open, and the check, which wants exactly one cycle between them,
+       fails. The closing check takes the address phases of its RUNs at the
+       second and third ``hclk`` edge after DONE, so their requests are
+       raised 16 and 20 ns after it. At 1.0 ns the requests reach the gate's
+       controller on the 19th and 23rd core_clk edge after DONE, so a gate
+       that closes on the 19th or 20th edge passes too. At 0.8 ns they
+       reach it on the 23rd and 28th, both RUNs find the gate closed (73
+       and 73 cycles against 72 held open), and the check fails on a
+       correct design.
+     - high
+     - Every timed CMD write ends its data phase midway between two
+       core_clk edges, by holding ``hclk`` low for longer in one cycle
+       before the write, and the wake latency counts core_clk edges from
+       that edge. The closing check computes, from the measured core_clk
+       edges after the ``hclk`` edge that sets DONE, where a RUN's request
+       reaches the gate's controller (the third core_clk edge after its data
+       phase), and places one RUN there on the 21st edge and one on the
+       23rd. The first must match the open latency and the second the
+       closed one, so the check allows the closing on the 21st or the 22nd
+       edge and no other. The specification's Root gate latency section and
+       the interface's Commands section now name these reference edges.
+     - test=rx_reset of the corrected bench on release 1.1's RTL at nine
+       periods from 0.80 to 1.00 ns, each at four core_clk offsets, and on
+       the grade's and release 1.0's netlists in the sign-off. Four bad
+       inputs at 1.0 and 0.909 ns. Run r22

@@ -251,5 +251,33 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 50,201, 50,583 and 54,362
      - 7,320, 7,385 and 7,746
 
+   * - `r22 <r22-bench-root-gate.rst>`_
+     - c3a8768 (testbench only)
+     - corrected root-gate checks: test=rx_reset at nine periods and four
+       offsets; whole sign-off of the grade's r20 layout and function checks
+       of 1.0 and 1.1: SIGNOFF FAIL on the stale locked bench alone
+     - +17.4 (grade, sign-off)
+     - 0
+     - +17.4
+     - +14.1 ps (grade, sign-off)
+     - 0
+     - 0 (beyond stock rules)
+     - 54,362
+     - 7,746
+
+   * - `r23 <r23-make-signoff.rst>`_
+     - 840344d
+     - ``make signoff`` from a clean clone: all three configurations SIGNOFF
+       FAIL on the stale locked bench alone, final DEFs of r14, r17 and r20
+       byte for byte
+     - +17.4 (grade), +18.2 (1.0, 1.1)
+     - 0
+     - +17.4
+     - +14.1 ps (grade), +12.8 and +13.4 ps
+     - 0
+     - 0 (beyond stock rules)
+     - 50,201, 50,583 and 54,362
+     - 7,320, 7,385 and 7,746
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

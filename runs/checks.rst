@@ -117,10 +117,27 @@ repository.
      - ``no figures for rx_data[7]``, ``unparsed line: ...``, ``the check
        failed`` and ``missing or empty``; exit 1 each time and
        ``doc/handoff.rst`` unchanged
-   * - root gate latency (testbench, ``rx_reset`` run)
+   * - root gate latency (testbench, ``rx_reset`` run), as released in 1.0
+       and 1.1
      - a scratch RTL copy with ``core_gate_enable`` held at 1
      - ``core gate wake ... 70 core_clk cycles from CMD to the first beat,
        70 with the gate held open``, and the run failed
+   * - root gate wake, corrected in r22 (testbench, ``rx_reset`` run)
+     - scratch RTL copies with ``core_gate_enable`` held at 1 and with a
+       wake of two cycles, at 1.0 and 0.909 ns
+     - ``core gate wake: a RUN that finds the gate closed starts one core_clk
+       cycle late``, with 62 against 62 and 64 against 62 cycles
+   * - root gate closing, corrected in r22 (testbench, ``rx_reset`` run)
+     - scratch RTL copies whose gate closes two edges early and two edges
+       late, at 1.0 and 0.909 ns
+     - ``core gate closes on the 21st or 22nd core_clk edge after DONE``,
+       with 63 and 63, and 62 and 62, against open 62 and closed 63
+   * - placement of the timed CMD writes (testbench, r22)
+     - scratch bench copies that hold ``hclk`` 100 ps too long, that ask for
+       a probe on the 8th edge after DONE, and that take DONE 100 ps after
+       irq
+     - ``timed RUN: CMD data phase ended at ... not at ...``, ``... CMD data
+       phase cannot end at ...`` and ``irq rose at ... off an hclk edge``
    * - reset during a capture (testbench, ``capture_reset`` run)
      - scratch RTL copies with the capture error flag held at 0 and with
        ``capture_abort`` held at 0
