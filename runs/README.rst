@@ -279,5 +279,19 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 50,201, 50,583 and 54,362
      - 7,320, 7,385 and 7,746
 
+   * - `r24 <r24-ci-beside-lock.rst>`_
+     - d23f909 (CI steps only)
+     - CI on a clean clone beside the lock: the early sign-off run failed on
+       the stale locked bench, and is left out of CI until the lock is
+       renewed; 10 of 10 steps passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
