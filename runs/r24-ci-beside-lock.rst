@@ -26,8 +26,7 @@ Why the earlier CI runs passed
 The clean-clone runs of 567ebc0 and 73d338b, reported in the README as
 passing 11 of 11, were made in ``/var/cache``. No lock stands beside a
 clone there, so the sign-off command compared nothing. In such a clone,
-``signoff lock`` prints ``LOCK N/A: there is no ../shared, so nothing was
-compared``. Those runs therefore did not show the failure.
+``signoff lock`` ends ``LOCK N/A`` and says that nothing was compared. Those runs therefore did not show the failure.
 
 The fix, and the run
 --------------------
