@@ -210,11 +210,8 @@ model-test:
 SIGNOFF_CONFIG := signoff/mrc.toml
 SIGNOFF_OUT    := build/signoff
 
-# The function checks that CI runs. The lock check joins them again once the
-# locked copy of tb/mrc_tb.sv holds the corrected bench (README, Open for
-# release 1.2); until then it fails on that file alone, and make signoff
-# still runs it with every other check.
-FUNCTION_CHECKS := design,bench
+# The function checks that CI runs.
+FUNCTION_CHECKS := lock,design,bench
 signoff-function:
 	@signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS),coverage,mutants --out $(SIGNOFF_OUT)/function
 
@@ -256,17 +253,10 @@ picture: $(BUILD)/final.odb
 
 # CI
 # Every step runs, and the summary line counts them. The ECO 1 steps apply
-# its patch and run its model tests and the design and bench checks of
+# its patch and run its model tests and the lock, design and bench checks of
 # its sign-off configuration; the last step runs the same checks of the
 # 1.1 GHz grade, the bench at the grade's period.
-#
-# The sign-off command's early run always runs the lock check and takes no
-# --only, so while the locked copy of tb/mrc_tb.sv is stale (README, Open
-# for release 1.2) it fails on that file alone. CI leaves the early run out
-# until the lock is renewed; CI_EARLY := signoff-early puts it back. The
-# whole runs of make signoff judge the same sdc, constrained, exceptions and
-# placement checks on the routed designs.
-CI_EARLY :=
+CI_EARLY := signoff-early
 CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan $(CI_EARLY) check-floorplan eco1-model-test eco1-function 1g1-function
 ci:
 	@passed=0; failed=0; \
