@@ -22,34 +22,18 @@ clock tree, routing, the timing models, the SPEF and the scan chains. Release
 Sign-off
 --------
 
-The grade is **not signed off**. The sign-off command's whole run of
-``signoff/mrc_1g1.toml`` (design ``mrc-1g1``) on the grade's layout (run
-r20, commit 0cf2375) ended SIGNOFF OPEN: 25 checks passed, and the open
-items were one run of the testbench of release 1.1, locked for the grade,
-and the checks that need every run of it to pass (coverage, the mutant draw
-and the gate-level runs of that test). The run's two root-gate checks
-counted ``core_clk`` cycles from an AHB address phase, and at 0.909 ns the
-``hclk`` period spans 4 or 5 core edges, so the count moved by a cycle from
-one RUN to the next on release 1.1's unchanged RTL (run r19, design review).
-Every timing, electrical, physical and power check passed in both modes at
-SS, TT and FF, with the frozen table against release 1.1's final layout,
-and ``make check-final``, ``make idle-ratio``, the scan shift simulation of
-every chain, the reset simulation, the floorplan rules and ``make
-1g1-views`` passed on the same layout.
-
-Run r22 corrected those two checks in the testbench, and nothing else. On
-the same layout the whole sign-off run then passed every check but the
-lock: the bench, coverage, the mutant draw and the gate-level runs all
-passed at 0.909 ns, and every recorded figure was unchanged. The lock fails
-because its copy of the testbench is still release 1.1's; the sign-off
-command does not let a lock item stay open, so the run ends SIGNOFF FAIL on
-it alone until the locked copy is renewed. The release run of 1.2 follows
-then.
-
-The release run r21 (``make signoff SIGNOFF_FLAGS=--release`` on a clean
-clone of commit 67de55b) rebuilt the grade with r20's final DEF byte for
-byte and repeated every figure, and the release bars failed it on the same
-bench items alone. The tables below are written from r21's logs.
+The grade is **signed off** as release 1.2. The release run r25 (``make
+signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit a0c2441)
+rebuilt it with r20's final DEF byte for byte, and ``signoff/mrc_1g1.toml``
+(design ``mrc-1g1``) ended SIGNOFF PASS with the release bars and nothing
+open: 30 checks passed, the lock, the bench at 0.909 ns, coverage, the
+mutant draw, the gate-level runs, the frozen table against release 1.1's
+final layout and the goals included. ``make check-final``, ``make
+idle-ratio``, the scan shift simulation of every chain, the reset
+simulation, the floorplan rules and ``make 1g1-views`` passed on the same
+layout. Earlier runs (r19 to r21) failed one run of the testbench, whose
+two root-gate checks were wrong at 0.909 ns and were corrected in r22. The
+tables below are written from r25's logs, and equal r21's.
 
 The thinnest margins are hold at FF, +14.1 ps in both modes, and setup at
 SS, +17.4 ps in func, on the adaptation loop's stage t (r20). Paths through
@@ -64,7 +48,7 @@ lane or a line it cannot read, and leaves this file unchanged.
 
 .. generated tables begin
 
-Figures of run r21, commit 67de55b.
+Figures of run r25, commit a0c2441.
 
 Receive lanes
 ~~~~~~~~~~~~~

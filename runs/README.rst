@@ -293,5 +293,19 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - not run
      - not run
 
+   * - `r25 <r25-release.rst>`_
+     - a0c2441
+     - release run of all three configurations with the renewed lock:
+       SIGNOFF PASS each with the release bars, final DEFs of r14, r17 and
+       r20 byte for byte
+     - +17.4 (grade), +18.2 (1.0, 1.1)
+     - 0
+     - +17.4
+     - +14.1 ps (grade), +12.8 and +13.4 ps
+     - 0
+     - 0 (beyond stock rules)
+     - 50,201, 50,583 and 54,362
+     - 7,320, 7,385 and 7,746
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
