@@ -46,6 +46,7 @@ SCAN_HAND_CELLS := ICG* DLL*
 SCAN_SIM_FILES  := tb/kit_latch_models.v tb/fakeram_256x128.v tb/fakeram_256x64.v
 SCAN_SIM_TOP    := mrc_scan_tb
 SCAN_NETLIST    ?= $(BUILD)/$(SCAN_STAGE).v
+SCAN_CHAIN_FILE ?= $(BUILD)/reports/scan_chains.tsv
 YOSYS           ?= yosys
 
 $(SCAN_SIM_DIR)/cell_models.v: scripts/liberty_models.tcl $(SCAN_MODEL_LIBS)
@@ -56,10 +57,12 @@ $(SCAN_SIM_DIR)/cell_models.v: scripts/liberty_models.tcl $(SCAN_MODEL_LIBS)
 	  || { tail -20 $(BUILD)/logs/scan_models.log; rm -f $@; exit 1; }
 	@grep '^models:' $(BUILD)/logs/scan_models.log
 
-# The chain report comes from the same stage as the netlist.
+# The chain report comes from the stage that last stitched the chains of the
+# netlist: the first global placement, unless a build stitches them again
+# after the tree and names that report (SCAN_CHAIN_FILE).
 $(SCAN_SIM_DIR)/scan_expect.txt: $(BUILD)/$(SCAN_STAGE).odb scripts/scan_expect.py
 	@mkdir -p $(@D)
-	@python3 scripts/scan_expect.py $(BUILD)/reports/scan_chains.tsv $@ || { rm -f $@; exit 1; }
+	@python3 scripts/scan_expect.py $(SCAN_CHAIN_FILE) $@ || { rm -f $@; exit 1; }
 
 # Compile and run take about half a minute, so the wall-clock limit is raised.
 sim-scan: SIM_SECONDS := 300
