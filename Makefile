@@ -82,11 +82,11 @@ export FLOW_BUILD := $(BUILD)
 SDC_FILES   := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/lib.tcl flow/config.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 synth_inputs        = $(RTL_FILES) $(SYNTH_SDC) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
-floorplan_inputs    = $(BUILD)/synth.v $(FLOW_SDC) flow/floorplan.tcl flow/scan.tcl $(FLOW_REFERENCE_FILES) $(FLOW_COMMON)
+floorplan_inputs    = $(BUILD)/synth.v $(FLOW_SDC) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl $(FLOW_REFERENCE_FILES) $(FLOW_COMMON)
 pdn_inputs          = $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 global_place_inputs = $(BUILD)/pdn.odb $(FLOW_SDC) flow/global_place.tcl flow/scan.tcl $(FLOW_COMMON)
 place_inputs        = $(BUILD)/global_place.odb $(FLOW_SDC) flow/place.tcl $(FLOW_COMMON)
-cts_inputs          = $(BUILD)/place.odb $(FLOW_SDC) flow/cts.tcl flow/report_clock.tcl $(FLOW_COMMON)
+cts_inputs          = $(BUILD)/place.odb $(FLOW_SDC) flow/cts.tcl flow/report_clock.tcl flow/scan.tcl $(FLOW_COMMON)
 route_inputs        = $(BUILD)/cts.odb $(FLOW_SDC) flow/route.tcl $(FLOW_REFERENCE_FILES) $(FLOW_COMMON)
 eco_inputs          = $(BUILD)/route.odb $(FLOW_SDC) flow/eco.tcl $(FLOW_COMMON)
 eco_fix_inputs      = $(BUILD)/eco.odb $(FLOW_SDC) flow/eco_fix.tcl flow/eco.tcl $(FLOW_COMMON)
@@ -103,6 +103,7 @@ include flow/views.mk
 include flow/idle.mk
 include eco/eco1.mk
 include flow/grade_1g1.mk
+include flow/grade_1g1b.mk
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -219,7 +220,8 @@ signoff-function:
 # repair stages, the command in both modes at every corner, and the
 # project's own checks of what the command does not measure; then the same
 # for ECO 1 (release 1.1), built on release 1.0's database (eco/eco1.mk),
-# and for the 1.1 GHz grade (release 1.2, flow/grade_1g1.mk).
+# for the 1.1 GHz grade (release 1.2, flow/grade_1g1.mk) and for its
+# revision B (release 1.3, flow/grade_1g1b.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The own checks run beside
 # the command, whose log is shown when it ends. Every configuration is run
 # even when an earlier one fails, and the target fails if any of them did:
@@ -227,7 +229,7 @@ signoff-function:
 SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
-	for target in signoff-mrc signoff-eco1 signoff-1g1; do \
+	for target in signoff-mrc signoff-eco1 signoff-1g1 signoff-1g1b; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -255,9 +257,10 @@ picture: $(BUILD)/final.odb
 # Every step runs, and the summary line counts them. The ECO 1 steps apply
 # its patch and run its model tests and the lock, design and bench checks of
 # its sign-off configuration; the last step runs the same checks of the
-# 1.1 GHz grade, the bench at the grade's period.
+# 1.1 GHz grade, the bench at the grade's period, and the same for its
+# revision B.
 CI_EARLY := signoff-early
-CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan $(CI_EARLY) check-floorplan eco1-model-test eco1-function 1g1-function
+CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan $(CI_EARLY) check-floorplan eco1-model-test eco1-function 1g1-function 1g1b-function
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -6,7 +6,7 @@ set corner [lindex $corners 0]
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing
 set failures 0
 
 proc verdict {rule faults text} {
@@ -109,6 +109,25 @@ if {$corner eq "ss"} {
     lappend faults [format "%d SLVT cells of %d, %.1f %%" $slvt $total $share]
   }
   verdict slvt_share $faults [format "%d SLVT cells of %d, %.1f %%, limit %.0f %%" $slvt $total $share $slvt_limit]
+}
+
+# HOLD DELAY CELLS
+# Judged only where a build sets hold_cell_limit. Delay cells of either
+# threshold flavour count.
+if {$corner eq "ss" && $hold_cell_limit ne ""} {
+  set delay_cells 0
+  set placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} { continue }
+    incr placed
+    if {[regexp {^HB[0-9]+x} [$master getName]]} { incr delay_cells }
+  }
+  set faults {}
+  if {$placed == 0 || $delay_cells > $hold_cell_limit} {
+    lappend faults [format "%d hold delay cells of %d placed cells, limit %d" $delay_cells $placed $hold_cell_limit]
+  }
+  verdict hold_cells $faults [format "%d hold delay cells of %d placed cells, limit %d" $delay_cells $placed $hold_cell_limit]
 }
 
 if {$failures > 0} {

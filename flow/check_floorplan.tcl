@@ -197,6 +197,192 @@ if {$stage in {floorplan global_place}} {
 }
 verdict keep_outs $faults [format $scope $macro_halo]
 
+# SPARE CELLS
+# Judged only where a build names its spare cells. Each group holds the
+# cells of spare_group and its tie cells, fixed on free row sites; every
+# input is on a net driven by a tie cell of the spares, every output is
+# open, no spare flop is a scan flop, and every row lies within spare_reach
+# of a group.
+if {$spare_pattern ne ""} {
+  source [file join [file dirname [info script]] spares.tcl]
+  set faults {}
+  set groups [spare_groups_in $block]
+  set wanted [dict create]
+  foreach {kind master count} $spare_group {
+    dict incr wanted $master $count
+  }
+  if {[dict size $wanted] == 0} {
+    lappend faults "spare_group names no cells"
+  }
+  if {$spare_groups ne ""} {
+    lassign $spare_groups fewest most
+    if {[dict size $groups] < $fewest || [dict size $groups] > $most} {
+      lappend faults "[dict size $groups] spare groups, not $fewest to $most"
+    }
+  }
+
+  # Composition
+  set spares {}
+  set flops {}
+  dict for {group insts} $groups {
+    set counts [dict create]
+    foreach inst $insts {
+      dict incr counts [[$inst getMaster] getName]
+      lappend spares $inst
+      if {[[$inst getMaster] findMTerm CLK] ne "NULL"} { lappend flops [$inst getName] }
+    }
+    set ties [expr {[dict exists $counts $spare_tie_cell] ? [dict get $counts $spare_tie_cell] : 0}]
+    if {$ties == 0} {
+      lappend faults "$group has no $spare_tie_cell"
+    }
+    dict for {master count} $wanted {
+      set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+      if {$found != $count} { lappend faults "$group holds $found $master, not $count" }
+    }
+    dict for {master count} $counts {
+      if {$master ne $spare_tie_cell && ![dict exists $wanted $master]} {
+        lappend faults "$group holds $count $master, which is no spare cell"
+      }
+    }
+  }
+
+  # Placement
+  # Cells are legal from the placement on, so only fixed cells count before.
+  set row_boxes [dict create]
+  foreach row [$block getRows] {
+    dict lappend row_boxes [[$row getBBox] yMin] $row
+  }
+  set others [dict create]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [is_spare [$inst getName]]} { continue }
+    if {$stage in {floorplan global_place} && ![$inst isFixed]} { continue }
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    } else {
+      dict lappend others [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+  set keep_out {}
+  foreach blockage [$block getBlockages] {
+    lappend keep_out [list "a placement blockage" [$blockage getBBox]]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend keep_out [list "region [$region getName]" $box]
+    }
+  }
+  set occupied [dict create]
+  foreach inst $spares {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    set on_site 0
+    if {[dict exists $row_boxes [$box yMin]]} {
+      foreach row [dict get $row_boxes [$box yMin]] {
+        set row_box [$row getBBox]
+        set origin [lindex [$row getOrigin] 0]
+        if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] &&
+            ([$box xMin] - $origin) % [$row getSpacing] == 0 && [$inst getOrient] eq [$row getOrient]} {
+          set on_site 1
+        }
+      }
+    }
+    if {!$on_site} {
+      lappend faults "$name is not on a row site"
+    }
+    set neighbours [expr {[dict exists $others [$box yMin]] ? [dict get $others [$box yMin]] : {}}]
+    if {[dict exists $occupied [$box yMin]]} {
+      set neighbours [concat $neighbours [dict get $occupied [$box yMin]]]
+    }
+    foreach neighbour $neighbours {
+      lassign $neighbour x0 x1 other
+      if {$x0 < [$box xMax] && [$box xMin] < $x1} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $name]
+    foreach macro $macros {
+      if {[in_halo [$macro getBBox] $halo $box]} {
+        lappend faults "$name lies in the halo of [$macro getName]"
+      }
+    }
+    foreach entry $keep_out {
+      lassign $entry what area
+      if {[$area xMin] < [$box xMax] && [$box xMin] < [$area xMax] &&
+          [$area yMin] < [$box yMax] && [$box yMin] < [$area yMax]} {
+        lappend faults "$name lies in $what"
+      }
+    }
+  }
+
+  # Ties and open outputs
+  foreach inst $spares {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [$inst findITerm SE] ne "NULL" || [$inst findITerm SI] ne "NULL"} {
+      lappend faults "$name is a scan flop ($master)"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$net eq "NULL"} {
+          lappend faults "$name/$pin is on no net"
+          continue
+        }
+        set drivers {}
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { lappend drivers [$other getInst] }
+        }
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 ||
+            [[[lindex $drivers 0] getMaster] getName] ne $spare_tie_cell || ![is_spare [[lindex $drivers 0] getName]]} {
+          lappend faults "$name/$pin is on [$net getName], which no spare tie cell alone drives"
+        }
+      } elseif {[$iterm isOutputSignal] && $master ne $spare_tie_cell && $net ne "NULL"} {
+        lappend faults "$name/$pin drives [$net getName]"
+      }
+    }
+  }
+
+  # Excluded-flop list
+  set listed {}
+  if {[file exists $build/reports/scan_excluded.tsv]} {
+    set channel [open $build/reports/scan_excluded.tsv]
+    foreach line [split [read $channel] \n] {
+      lappend listed [lindex [split $line \t] 0]
+    }
+    close $channel
+  }
+  foreach name $flops {
+    if {$name ni $listed} { lappend faults "$name is not in reports/scan_excluded.tsv" }
+  }
+
+  # Coverage
+  set centers {}
+  dict for {group insts} $groups {
+    lappend centers [spare_group_center $insts]
+  }
+  set reach [spare_worst_reach $block $centers]
+  if {$spare_reach ne ""} {
+    set uncovered [spare_uncovered_rows $block $centers [expr {$spare_reach * $dbu}]]
+    foreach row $uncovered {
+      lappend faults [format "row %s has points more than %.2f um from a group" [$row getName] $spare_reach]
+    }
+  }
+
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} { continue }
+    incr cells
+  }
+  verdict spares $faults [format "%d groups of %d cells (%.1f %% of %d cells), fixed on free row sites, inputs on tie nets, outputs open, every row within %.2f um of a group" \
+    [dict size $groups] [llength $spares] [expr {100.0 * [llength $spares] / max($cells, 1)}] $cells $reach]
+}
+
 # The remaining rules need stitched chains.
 if {$stage eq "floorplan"} {
   if {$failures > 0} {
@@ -295,12 +481,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set unchained 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master] && ![dict exists $chained [$inst getName]]} {
+  if {[string match SDF* $master] && ![dict exists $chained [$inst getName]] && ![is_spare [$inst getName]]} {
     incr unchained
     if {$unchained <= 5} { lappend faults "[$inst getName] is on no chain" }
   }
   if {[string match DFFASRHQN* $master] && [dict exists $chained [$inst getName]]} {
     lappend faults "[$inst getName] has an asynchronous reset and is on a chain"
+  }
+  if {[is_spare [$inst getName]] && [dict exists $chained [$inst getName]]} {
+    lappend faults "spare [$inst getName] is on chain [dict get $chained [$inst getName]]"
   }
 }
 if {$unchained > 5} { lappend faults "[expr {$unchained - 5}] more scan flops on no chain" }

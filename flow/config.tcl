@@ -122,6 +122,39 @@ set eco_electrical_margin 5                 ;# percent of the slew and capacitan
 # Fill must match the threshold implant beside it, so both flavours are given.
 set fill_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# REVISION B SETTINGS
+# Set by revision B of the grade (flow/grade_1g1b.tcl). Each default keeps
+# the earlier builds as they were and binds nothing.
+#
+# scan_restitch: with 1, the chains are stitched again after the tree, by
+# clock leaf and place (flow/scan.tcl).
+set scan_restitch 0
+# extract_as_signoff: with 1, timing on extracted wires reads OpenROAD's
+# extraction of the stage's DEF, as the sign-off extracts, in place of the
+# router's own (flow/lib.tcl, extract_for_timing).
+set extract_as_signoff 0
+# eco_hold_goal: the last ECO round fails below this hold slack at FF (ps).
+set eco_hold_goal 0.0
+# hold_cell_limit: check-final fails above this count of hold delay cells;
+# empty for no bound.
+set hold_cell_limit ""
+# spare_pattern: the instance names of spare cells, read by the flop swap,
+# the stitch, the excluded-flop list and the chain rule; empty for a design
+# without spares.
+set spare_pattern ""
+# spare_grid: pitch (um) of the grid of spare groups over the rows, placed
+# after the flop swap (flow/spares.tcl); 0 places none.
+set spare_grid 0
+# spare_group: kind, master and count of the cells of one spare group, and
+# spare_tie_cell the tie cell that holds their inputs.
+set spare_group {}
+set spare_tie_cell ""
+# spare_groups: the floorplan rule's fewest and most groups, and
+# spare_reach the greatest distance (um) from a row to a group; empty for
+# no bound.
+set spare_groups ""
+set spare_reach ""
+
 # GRADE SETTINGS
 # A grade of the block (flow/grade_*.tcl, named by FLOW_SETTINGS) sets what
 # differs from the settings above, after them.

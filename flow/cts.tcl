@@ -150,6 +150,18 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SCAN CHAINS
+# With scan_restitch, the chains are stitched again in the order of the
+# tree's arrivals, before hold is repaired.
+if {$scan_restitch} {
+  source [file join [file dirname [info script]] scan.tcl]
+  restitch_scan_chains $build/reports/scan_chains.tsv $build/reports/scan_chains_cts.tsv
+  connect_supplies
+  join_regions
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # LANE DELAYS
 # Each rx lane gets a chain of the tree's own buffer type ahead of its two
 # capture flops, as long as the rx clock path at SS, so that data and clock

@@ -25,8 +25,9 @@ if {$eco_macro_hold_uncertainty > 0} {
 save_design $eco_to
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing
 report_corner_slacks $build/reports/${eco_to}_before.rpt
+puts "eco: worst hold before by class: [report_hold_classes $build/reports/${eco_to}_hold_classes_before.rpt]"
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -116,14 +117,15 @@ puts "eco: $violations router violations"
 connect_supplies
 save_design $eco_to
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing
 report_corner_slacks $build/reports/${eco_to}_after.rpt
+puts "eco: worst hold after by class: [report_hold_classes $build/reports/${eco_to}_hold_classes_after.rpt]"
 report_flavours $build/reports/${eco_to}_flavours.rpt
 report_units $build/reports/${eco_to}_units.rpt
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations after" $setup_wns $hold_wns $electrical]
-if {$eco_last && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || $violations > 0)} {
-  error "eco: the database still misses setup, hold, slew or capacitance, or has router violations"
+if {$eco_last && ($setup_wns < 0 || $hold_wns < $eco_hold_goal || $electrical > 0 || $violations > 0)} {
+  error [format "eco: the database still misses setup, hold (goal %.1f ps), slew or capacitance, or has router violations" $eco_hold_goal]
 }

@@ -23,7 +23,7 @@ write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/final.v
 # REPORTS
 # Extraction drops the router's patches, so it comes after the database is
 # written.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_for_timing
 report_corner_slacks $build/reports/final_slack.rpt
 report_checks -path_delay max -scenes [lindex $corners 0] -group_path_count 10 > $build/reports/final_setup.rpt
 report_checks -path_delay min -scenes $hold_corner -group_path_count 10 > $build/reports/final_hold.rpt

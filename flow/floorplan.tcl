@@ -472,6 +472,13 @@ report_units $build/reports/synth_units.rpt
 # SCAN FLOPS
 swap_scan_flops
 
+# SPARE CELLS
+# Placed after the swap, so that no spare flop becomes a scan flop
+if {$spare_grid > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+  place_spare_cells $spare_grid
+}
+
 # REPORT
 set report [open $build/reports/floorplan.rpt w]
 puts $report [format "cell area        %10.1f um2" $cell_area]

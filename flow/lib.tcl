@@ -72,6 +72,63 @@ proc read_timing {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# TIMING ON EXTRACTED WIRES
+# The router's own extraction, unless extract_as_signoff is set: then the
+# stage's layout is written as DEF, OpenROAD's extractor reads it with the
+# kit's rules and the database's via resistances, as the sign-off extracts,
+# and its SPEF is read back. The router's extraction was seen to read up to
+# 4 ps more hold at the worst flop and SRAM inputs than the sign-off's
+# (runs r27 and r28).
+proc extract_for_timing {} {
+  global platform extract_as_signoff build vt_flavours thread_count
+  if {!$extract_as_signoff} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    return
+  }
+  set folder $build/extract
+  file mkdir $folder
+  set cuts {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} { lappend cuts [$layer getName] [$layer getResistance] }
+  }
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+  foreach flavour $vt_flavours { lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+  lappend lefs $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef
+  file delete $folder/layout.spef
+  write_def $folder/layout.def
+  set script [open $folder/extract.tcl w]
+  puts $script "# Written by extract_for_timing (flow/lib.tcl)"
+  puts $script "foreach lef [list $lefs] { read_lef \$lef }"
+  puts $script "read_def $folder/layout.def"
+  puts $script "foreach {name ohms} [list $cuts] { \[\[ord::get_db_tech\] findLayer \$name\] setResistance \$ohms }"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+  puts $script "write_spef $folder/layout.spef"
+  close $script
+  set program [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $program -no_init -no_splash -threads $thread_count -exit $folder/extract.tcl > $folder/extract.log 2>@1} message]} {
+    error "extract_for_timing: the extraction failed ($message), see $folder/extract.log"
+  }
+  if {![file exists $folder/layout.spef] || [file size $folder/layout.spef] == 0} {
+    error "extract_for_timing: no SPEF in $folder"
+  }
+  with_output_to_variable before report_parasitic_annotation
+  read_spef $folder/layout.spef
+  with_output_to_variable after report_parasitic_annotation
+  if {![regexp {Found (\d+) unannotated drivers} $before -> drivers] ||
+      ![regexp {Found (\d+) unannotated drivers} $after -> unannotated]} {
+    error "extract_for_timing: no count of unannotated drivers around read_spef"
+  }
+  puts "extract_for_timing: OpenROAD's extraction read, drivers without parasitics $drivers before and $unannotated after"
+}
+
+# SPARE CELLS
+# Spare cells serve no function and must never join a chain.
+proc is_spare {name} {
+  global spare_pattern
+  expr {$spare_pattern ne "" && [string match $spare_pattern $name]}
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -155,6 +212,48 @@ proc report_corner_slacks {file} {
     puts $channel [format "%-8s %12.2f %12.2f %12.2f %12.2f" [$scene name] {*}$figures]
   }
   close $channel
+}
+
+# Worst hold slack of each endpoint class, with the count of endpoints under
+# each of a few bounds
+proc report_hold_classes {file} {
+  set classes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} { lappend pins [[$iterm getMTerm] getName] }
+      }
+      set pairs [lmap pin $pins { list "SRAM input" $pin }]
+    } elseif {[regexp {^(SDF|DFF|DLL)} $master]} {
+      set pairs {{"flop data input" D} {"scan input" SI}}
+    } else {
+      continue
+    }
+    foreach pair $pairs {
+      lassign $pair class pin_name
+      set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+      if {$pin eq ""} { continue }
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack > 1e6} { continue }
+      dict lappend classes $class $slack
+    }
+  }
+  set channel [open $file w]
+  puts $channel [format "%-16s %8s %10s %8s %8s %8s" class ends worst_ps "<0" "<10" "<16"]
+  set summary {}
+  dict for {class slacks} $classes {
+    set counts {}
+    foreach bound {0 10 16} {
+      lappend counts [llength [lmap value $slacks { if {$value < $bound} { set value } else { continue } }]]
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    puts $channel [format "%-16s %8d %10.1f %8d %8d %8d" $class [llength $slacks] $worst {*}$counts]
+    lappend summary [format "%s %.1f ps" $class $worst]
+  }
+  close $channel
+  return [join $summary ", "]
 }
 
 # Cells added by the flow inside a region join its group, or legalization

@@ -39,6 +39,10 @@ proc swap_scan_flops {} {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> cell suffix]} { continue }
     set name [$inst getName]
+    if {[is_spare $name]} {
+      lappend excluded [list $name $master_name]
+      continue
+    }
     if {![dict exists $scan_flop_map $cell]} {
       if {[string match DFF* $cell]} { lappend excluded [list $name $master_name] }
       continue
@@ -186,7 +190,7 @@ proc stitch_scan_chains {report_file} {
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]] && ![scan_excluded [$inst getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![scan_excluded [$inst getName]] && ![is_spare [$inst getName]]} {
       lappend flops $inst
     }
   }
@@ -347,4 +351,258 @@ proc build_scan_enable_tree {chain_file} {
     incr level
   }
   puts "scan: scan_en tree of $level levels, $buffers buffers"
+}
+
+# RESTITCH AFTER THE TREE
+# With scan_restitch, each chain keeps its flops and its ends, and is
+# stitched again once the tree is built. Within each group of one edge and
+# domain, the flops go by clock leaf, the leaves in the order of place, and
+# within a leaf latest first, so that a capture flop is clocked no later
+# than the flop that launches into it; only a change of leaf can break that. Arrivals are
+# the scan clock's early ones, with test_mode held at 1.
+
+# Drops the buffers and inverters left driving nothing once a scan input
+# moved away. A register's output net stays as it is.
+proc remove_dangling_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} { return }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc clock_arrival {inst edge} {
+  set pin [get_pins [$inst getName]/CLK]
+  get_property $pin [expr {$edge eq "fall" ? "arrival_min_fall" : "arrival_min_rise"}]
+}
+
+# The input that hands a chain's last bit on toward scan_out: the port
+# itself, or the first of the buffers between the last element and the port
+# that serve the port alone. A buffer that also drives other loads stays on
+# the old element's net.
+proc net_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+proc chain_out_attachment {port last} {
+  set net [$port getNet]
+  set attachment $port
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq $last} { return $attachment }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { break }
+    if {[net_loads $net] != 1} { return $attachment }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set attachment $iterm }
+    }
+    set net [$attachment getNet]
+  }
+  error "scan: [$port getName] is not reached from [$last getName] through buffers"
+}
+
+# Leaves in the loop order of their flops' centres, so that a stitch from
+# one leaf to the next stays short: a scan input on a long branch slows the
+# launching flop's own functional path.
+proc leaf_loop_order {leaves} {
+  set centres {}
+  dict for {leaf entries} $leaves {
+    set xs 0.0
+    set ys 0.0
+    foreach entry $entries {
+      lassign [flop_center [lindex $entry 1]] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    lappend centres [list [expr {$xs / [llength $entries]}] [expr {$ys / [llength $entries]}] $entries]
+  }
+  set xs [lsort -real [lmap centre $centres { lindex $centre 0 }]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set north {}
+  set south {}
+  foreach centre $centres {
+    lassign $centre x y entries
+    if {$x < $middle} {
+      lappend north [list $y $entries]
+    } else {
+      lappend south [list $y $entries]
+    }
+  }
+  set order {}
+  foreach pair [lsort -real -index 0 $north] { lappend order [lindex $pair 1] }
+  foreach pair [lsort -real -decreasing -index 0 $south] { lappend order [lindex $pair 1] }
+  return $order
+}
+
+proc restitch_scan_chains {chain_file report_file} {
+  global scan_chains lockup_cell
+  set block [ord::get_db_block]
+  set lockup_master [[ord::get_db] findMaster $lockup_cell]
+
+  # CHAINS AS STITCHED
+  set members [dict create]
+  set lockups {}
+  set channel [open $chain_file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 5} { error "scan: unparsed line in $chain_file: $line" }
+    lassign $fields chain position name cell kind
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "scan: $name of $chain_file is not in the design" }
+    if {$kind eq "lockup"} {
+      lappend lockups $inst
+    } else {
+      lassign $kind domain edge
+      dict lappend members $chain [list $inst $domain $edge]
+    }
+  }
+  close $channel
+  if {[dict size $members] != $scan_chains} {
+    error "scan: $chain_file holds [dict size $members] chains, not $scan_chains"
+  }
+
+  set_case_analysis 1 [get_ports test_mode]
+
+  # UNSTITCH
+  set ends [dict create]
+  set stale {}
+  dict for {chain flops} $members {
+    set first [lindex [lindex $flops 0] 0]
+    set last [lindex [lindex $flops end] 0]
+    set in_net [[$first findITerm SI] getNet]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set attachment [chain_out_attachment $port $last]
+    dict set ends $chain [list $in_net $attachment]
+    foreach entry $flops {
+      set pin [[lindex $entry 0] findITerm SI]
+      set net [$pin getNet]
+      $pin disconnect
+      if {$net ne "NULL" && $net ne $in_net} { lappend stale [$net getName] }
+    }
+    $attachment disconnect
+  }
+  foreach latch $lockups {
+    set net [[$latch findITerm Q] getNet]
+    odb::dbInst_destroy $latch
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  foreach name [lsort -unique $stale] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { remove_dangling_buffers $net }
+  }
+
+  # ORDER
+  set report [open $report_file w]
+  puts $report "chain\tposition\tinstance\tcell\tdomain"
+  set lockup_count 0
+  set late_stitches 0
+  dict for {chain flops} $members {
+    set groups [dict create]
+    foreach entry $flops {
+      lassign $entry inst domain edge
+      set edge_rank [expr {$edge eq "fall" ? 0 : 1}]
+      set rank [expr {$domain eq "core_clk" ? 9 : 1}]
+      dict lappend groups "$edge_rank $rank $domain $edge" $inst
+    }
+    set order {}
+    set keys {}
+    set arrivals {}
+    foreach key [lsort [dict keys $groups]] {
+      set edge [lindex $key 3]
+      set leaves [dict create]
+      foreach inst [dict get $groups $key] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list [clock_arrival $inst $edge] $inst]
+      }
+      foreach cluster [leaf_loop_order $leaves] {
+        foreach entry [lsort -real -decreasing -index 0 $cluster] {
+          lappend order [lindex $entry 1]
+          lappend keys $key
+          lappend arrivals [lindex $entry 0]
+        }
+      }
+    }
+
+    # No chain ends on the first stage of a synchronizer
+    set tail [expr {[llength $order] - 1}]
+    if {[is_sync_first_stage [[lindex $order $tail] getName]]} {
+      for {set index [expr {$tail - 1}]} {$index >= 0} {incr index -1} {
+        if {[lindex $keys $index] eq [lindex $keys $tail] && ![is_sync_first_stage [[lindex $order $index] getName]]} {
+          set moved [lindex $order $index]
+          lset order $index [lindex $order $tail]
+          lset order $tail $moved
+          set moved_arrival [lindex $arrivals $index]
+          lset arrivals $index [lindex $arrivals $tail]
+          lset arrivals $tail $moved_arrival
+          break
+        }
+      }
+      if {[is_sync_first_stage [[lindex $order $tail] getName]]} {
+        error "scan: chain $chain can only end on a synchronizer"
+      }
+    }
+
+    # STITCH
+    lassign [dict get $ends $chain] in_net attachment
+    [[lindex $order 0] findITerm SI] connect $in_net
+    set position 0
+    puts $report "$chain\t$position\t[[lindex $order 0] getName]\t[[[lindex $order 0] getMaster] getName]\t[lrange [lindex $keys 0] 2 end]"
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set from [lindex $order [expr {$index - 1}]]
+      set to [lindex $order $index]
+      lassign [lindex $keys [expr {$index - 1}]] - - from_domain from_edge
+      lassign [lindex $keys $index] - - to_domain to_edge
+      incr position
+      if {$from_edge eq "rise" && $to_edge eq "rise" && $from_domain ne $to_domain} {
+        set latch [insert_lockup $block $lockup_master $from $to $chain $index]
+        puts $report "$chain\t$position\t[$latch getName]\t$lockup_cell\tlockup"
+        incr position
+        incr lockup_count
+      } elseif {$from_edge eq "fall" && $to_edge eq "fall" && $from_domain ne $to_domain} {
+        error "scan: chain $chain changes domain between falling-edge flops, which needs a high-transparent lockup latch"
+      } elseif {$from_edge eq "rise" && $to_edge eq "fall"} {
+        error "scan: chain $chain passes from a rising-edge to a falling-edge flop"
+      } else {
+        [$to findITerm SI] connect [output_net $from]
+        if {[lindex $arrivals $index] > [lindex $arrivals [expr {$index - 1}]]} { incr late_stitches }
+      }
+      puts $report "$chain\t$position\t[$to getName]\t[[$to getMaster] getName]\t[lrange [lindex $keys $index] 2 end]"
+    }
+    $attachment connect [output_net [lindex $order end]]
+  }
+  close $report
+  unset_case_analysis [get_ports test_mode]
+
+  # A register output that only fed a scan input before is left unread
+  foreach name [lsort -unique $stale] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} { odb::dbNet_destroy $net }
+  }
+  puts "scan: chains stitched again after the tree, $lockup_count lockup latches, $late_stitches stitches into a later-clocked flop"
 }
