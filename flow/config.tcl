@@ -129,9 +129,9 @@ set fill_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 # scan_restitch: with 1, the chains are stitched again after the tree, by
 # clock leaf and place (flow/scan.tcl).
 set scan_restitch 0
-# extract_as_signoff: with 1, timing on extracted wires reads OpenROAD's
-# extraction of the stage's DEF, as the sign-off extracts, in place of the
-# router's own (flow/lib.tcl, extract_for_timing).
+# extract_as_signoff: with 1, timing on extracted wires and the hand-off
+# SPEF take OpenROAD's extraction of the stage's DEF, as the sign-off
+# extracts, in place of the router's own (flow/lib.tcl, extract_for_timing).
 set extract_as_signoff 0
 # eco_hold_goal: the last ECO round fails below this hold slack at FF (ps).
 set eco_hold_goal 0.0

@@ -43,6 +43,10 @@ $(GRADE_B_DESIGN): $(GRADE_DESIGN)
 1g1b-function: 1g1b-design
 	@signoff run $(GRADE_B_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/1g1b-function
 
+# The lane and idle-ratio tables of revision B's hand-off note
+1g1b-handoff:
+	@$(GRADE_B_MAKE) handoff HANDOFF_NOTE=doc/handoff-1g1b.rst
+
 # SIGN-OFF
 # The command on revision B's layout, with the project's own checks beside it
 signoff-1g1b: 1g1b-views
@@ -55,4 +59,4 @@ signoff-1g1b: 1g1b-views
 	cat $(SIGNOFF_OUT)/mrc-1g1b.log; \
 	exit $$status
 
-.PHONY: 1g1b-design 1g1b 1g1b-views 1g1b-picture 1g1b-function signoff-1g1b
+.PHONY: 1g1b-design 1g1b 1g1b-views 1g1b-picture 1g1b-handoff 1g1b-function signoff-1g1b

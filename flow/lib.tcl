@@ -79,13 +79,13 @@ proc read_timing {} {
 # and its SPEF is read back. The router's extraction was seen to read up to
 # 4 ps more hold at the worst flop and SRAM inputs than the sign-off's
 # (runs r27 and r28).
-proc extract_for_timing {} {
+proc extract_for_timing {{folder ""}} {
   global platform extract_as_signoff build vt_flavours thread_count
   if {!$extract_as_signoff} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     return
   }
-  set folder $build/extract
+  if {$folder eq ""} { set folder $build/extract }
   file mkdir $folder
   set cuts {}
   foreach layer [[ord::get_db_tech] getLayers] {

@@ -344,9 +344,14 @@ switch $view_kind {
     # The kit's rules file holds a single model (DensityModel 0), so each
     # corner gets the same extraction under its own name.
     set spef $views/${top}_$view_corner.spef
-    define_process_corner -ext_model_index 0 $view_corner
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
+    if {$extract_as_signoff} {
+      extract_for_timing $build/extract_$view_corner
+      file copy -force $build/extract_$view_corner/layout.spef $spef
+    } else {
+      define_process_corner -ext_model_index 0 $view_corner
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $spef
+    }
     check_written $spef
     read_spef $spef
 

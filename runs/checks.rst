@@ -242,3 +242,31 @@ repository.
      - ``handoff: FAIL, ...idle_ratio.log:29: the SDC and the simulations
        differ in period``, and ``unparsed line: idle_ratio: core_clk period
        909.0 ps ...``, exit 1 each time with the note unchanged
+   * - spare cells of revision B (``make 1g1b-check-floorplan``), tie nets
+     - revision B's floorplan database with the input A of
+       ``spare_g00_nand0`` cut from its tie net
+     - ``floorplan spares: FAIL: 1 faults: spare_g00_nand0/A is on no net``,
+       exit 1
+   * - spare cells of revision B, reach
+     - revision B's floorplan database and settings with ``spare_reach`` at
+       15 um in place of 30 um
+     - ``floorplan spares: FAIL: 290 faults: row ROW_1_8 has points more than
+       15.00 um from a group; ...``, exit 1
+   * - hold delay cells (``make 1g1b-check-final``)
+     - revision B's final database (run r29) and settings with
+       ``hold_cell_limit`` at 1,000
+     - ``final hold_cells at ss: FAIL: 1865 hold delay cells of 50163 placed
+       cells, limit 1000``, exit 1
+   * - last ECO round of revision B (``flow/eco_fix.tcl``), hold goal
+     - revision B's ECO database (run r29) and settings with
+       ``eco_hold_goal`` at 20 ps
+     - the round ends at +11.6 ps and stops with ``eco: the database still
+       misses setup, hold (goal 20.0 ps), slew or capacitance, or has router
+       violations``, exit 1
+   * - OpenROAD's extraction for timing (``extract_for_timing``)
+     - ``check-final`` of revision B at FF with ``OPENROAD_EXE=/bin/false``
+     - ``extract_for_timing: the extraction failed (child process exited
+       abnormally), see .../extract/extract.log``, exit 1
+   * - SPEF comparison (``scripts/compare_spef.py``)
+     - a copy of the flow's SPEF of r20 cut at 50 MB (run r27)
+     - ``cannot read '1'`` at line 1,854,000, exit 2

@@ -16,7 +16,7 @@ LANE_LINE = re.compile(
 SPREAD_LINE = re.compile(r"final lane_spread at (\w+): pass: widest spread ([\d.]+) ps, limit ([\d.]+) ps$")
 OFFSET_LINE = re.compile(r"final lane_offset at (\w+): pass: largest offset ([\d.]+) ps, limit ([\d.]+) ps$")
 FAILED_FINAL = re.compile(r"final \w+ at \w+: FAIL")
-OTHER_FINAL = re.compile(r"final (clock_insertion|clock_skew|slvt_share) at \w+: pass|final checks at \w+: all passed")
+OTHER_FINAL = re.compile(r"final (clock_insertion|clock_skew|slvt_share|hold_cells) at \w+: pass|final checks at \w+: all passed")
 
 WINDOW_LINE = re.compile(r"idle_ratio: (idle|workload)\s+([\d.]+) ns, (\d+) of (\d+) pins annotated")
 CELLS_LINE = re.compile(

@@ -25,6 +25,11 @@ UNITS = [
 OTHER_COLOUR = 0x7F8C8D
 MACRO_COLOUR = 0x5D6D7E
 
+# Spare groups (spare_<group>_<cell>) are drawn as black squares, so that
+# their grid shows at the picture's scale.
+SPARE_PATTERN = re.compile(r"^spare_(.+)_[a-z]+\d+$")
+SPARE_MARK_UM = 5.0
+
 
 def master_sizes():
     sizes = {}
@@ -57,15 +62,21 @@ sizes = master_sizes()
 layout = pya.Layout()
 layout.dbu = 1.0 / units_per_micron
 top = layout.create_cell("mrc")
-layers = [layout.layer(index + 1, 0) for index in range(len(UNITS) + 2)]
+layers = [layout.layer(index + 1, 0) for index in range(len(UNITS) + 4)]
 outline = layers[-1]
 macro_layer = layers[-2]
+spare_layer = layers[-3]
 corners = [pya.Point(die[0], die[1]), pya.Point(die[2], die[1]), pya.Point(die[2], die[3]),
            pya.Point(die[0], die[3]), pya.Point(die[0], die[1])]
 top.shapes(outline).insert(pya.Path(corners, units_per_micron))
 
+spare_groups = {}
 for name, master, x, y, orient in components(text):
     if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    spare = SPARE_PATTERN.match(name)
+    if spare:
+        spare_groups.setdefault(spare.group(1), []).append((x, y))
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -74,12 +85,18 @@ for name, master, x, y, orient in components(text):
     layer = macro_layer if master.startswith("fakeram") else layers[unit_of(name)]
     top.shapes(layer).insert(box)
 
+half = round(SPARE_MARK_UM * units_per_micron / 2)
+for points in spare_groups.values():
+    x = sum(point[0] for point in points) // len(points)
+    y = sum(point[1] for point in points) // len(points)
+    top.shapes(spare_layer).insert(pya.Box(x - half, y - half, x + half, y + half))
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
-colours = [colour for _, _, colour in UNITS] + [OTHER_COLOUR]
+colours = [colour for _, _, colour in UNITS] + [OTHER_COLOUR, 0x000000]
 for index, layer in enumerate(layers):
     properties = pya.LayerPropertiesNode()
     properties.source_layer = index + 1
