@@ -394,7 +394,10 @@ proc clock_arrival {inst edge} {
 # The input that hands a chain's last bit on toward scan_out: the port
 # itself, or the first of the buffers between the last element and the port
 # that serve the port alone. A buffer that also drives other loads stays on
-# the old element's net.
+# the old element's net. The repair can leave a single inverter on the way
+# to the port, behind which the old element's net carries the inverse, so
+# only a point with an even count of inverters on the port's side is taken.
+# The cells beyond it are left without a load and are removed.
 proc net_loads {net} {
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -406,17 +409,21 @@ proc net_loads {net} {
 proc chain_out_attachment {port last} {
   set net [$port getNet]
   set attachment $port
+  set chosen $port
+  set inverted 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq $last} { return $attachment }
+    if {$driver eq $last} { return $chosen }
     if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { break }
-    if {[net_loads $net] != 1} { return $attachment }
+    if {[net_loads $net] != 1} { return $chosen }
+    if {[string match INV* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} { set attachment $iterm }
     }
+    if {!$inverted} { set chosen $attachment }
     set net [$attachment getNet]
   }
   error "scan: [$port getName] is not reached from [$last getName] through buffers"
@@ -495,6 +502,7 @@ proc restitch_scan_chains {chain_file report_file} {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set attachment [chain_out_attachment $port $last]
     dict set ends $chain [list $in_net $attachment]
+    lappend stale [[$attachment getNet] getName]
     foreach entry $flops {
       set pin [[lindex $entry 0] findITerm SI]
       set net [$pin getNet]
