@@ -438,3 +438,114 @@ the constraints and the flow did not change. Run r22 records the evidence.
        periods from 0.80 to 1.00 ns, each at four core_clk offsets, and on
        the grade's and release 1.0's netlists in the sign-off. Four bad
        inputs at 1.0 and 0.909 ns. Run r22
+
+Revision B of the 1.1 GHz grade (release 1.3)
+---------------------------------------------
+
+Release 1.3 is the grade laid out anew, with its hold padding recovered at
+the causes and with spare cells for fixes in metal alone. The plan for it was
+reviewed once by reading only, against the requirements, the locked limits of
+``mrc-1g1b`` and release 1.2's sources, scripts and run records, before
+revision B was built. Each finding below came with a worked failing case, and
+the plan was fixed for each. Where the build differs from the plan's fix, the
+table gives what was built. SRAM figures are estimates, because the macros
+have typical-only timing models.
+
+The cases worked and found sound include the reach of a 30 um spare grid over
+the standard-cell rows, the spare area against the 7,700 um2 goal, the load on
+a tie cell (about 12 fF against 46 fF), a tied spare flop as no clock sink,
+the new stitch against the lockup latches, the ports, the pin windows and the
+LEF, the judging of delay-cell removals with the flow's SDC in both modes, and
+the SLVT, IR and idle budgets. Spare cells serve no function in the signed-off
+netlist. The plan keeps them as the usual provision for a fix in metal alone,
+outside the planned cell count, and the specification gives the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - The plan has the flow's routed timing use the sign-off's extractor and
+       RC rules. The flow already extracts with the kit's single rules file
+       in the ECO, final and final-check stages, and the gaps of up to 4 ps
+       at flop inputs and 8.8 ps at SRAM write inputs were measured that
+       way. The step therefore changes nothing. The ECO keeps its 16 ps
+       margin and the SRAM clock pins their 25 ps, while runs r12 and r20
+       show 1,900 to 4,000 delay cells resting on those few ps.
+     - high
+     - The cause was found first, by comparing the sign-off's SPEF with the
+       flow's net by net on r20 and on revision B. It is not via resistance,
+       since the database already carries the kit's cut resistances, and
+       neither ``-for_timing``, the resistor limit, the coupling reach nor
+       the context depth closes the gap. The router's extractor and
+       OpenROAD's, which the sign-off runs, compute different parasitics
+       from the same layout, rules and via resistances. With
+       ``extract_as_signoff``, off by default and set by revision B, the
+       flow's timing on extracted wires (both ECO rounds, the final reports,
+       ``check-final``) and the hand-off SPEF take OpenROAD's extraction of
+       the stage's DEF.
+     - Run r27 (the gap on r20). Run r28 (cause and fix on revision B, the
+       flow's SPEF equal to the sign-off's on every net, and a worst flop
+       hold of +11.6 ps in the ECO and at sign-off). Sign-off hold at FF of
+       ``mrc-1g1b`` in run r29 and ``make signoff-1g1b``
+   * - H2
+     - With the extraction gap closed, a margin of goal plus residual gap
+       sends the SRAM inputs to +10 ps on global routes. In r20 the ECO's own
+       delay cells lost 7.5 ps once routed, so such a pin ends near +2.5 ps.
+       The last ECO round fails only below 0 and passes the pin, while the
+       sign-off's +10 ps hold goal fails, as it did at +8.3 ps in r19. A
+       delay cell removed at 10.5 ps leaves the same hole.
+     - high
+     - Each endpoint class is repaired to the goal plus the residual gap
+       plus the loss measured between the ECO's global and detailed routes.
+       Flop data and scan inputs take 11.5 ps (``eco_hold_margin``), and
+       SRAM inputs 13.5 ps, set as 12.0 ps of total hold uncertainty at the
+       SRAM clock pins (``eco_macro_hold_uncertainty``). The last round
+       fails below the 10 ps goal (``eco_hold_goal``). The flow has no step
+       that removes delay cells, and the padding is saved at its causes
+       instead.
+     - Run r29 (loss of 0.8 ps at flops and 0.7 ps at SRAM inputs in the
+       first round of layout b6, none on b7, and 1.8 ps at SRAM inputs on
+       b4) and run r28 (trial b5, whose 2.0 ps setting left the SRAM inputs
+       at +4.3 ps). The last round
+       seen to fail with ``eco_hold_goal`` at 20 ps (runs/checks.rst).
+       Sign-off hold at FF in both modes, ``make signoff-1g1b``
+   * - H3
+     - A spare flop added at the floorplan is an SDF instance outside
+       ``scan_exclude``, and the stitch puts it on a chain. Its tied clock
+       has no domain, a lockup latch is clocked from the tie net and every
+       bit behind it is lost. The scan shift simulation then fails on most
+       of the 16 chains. Excluding it only moves the failure, because the
+       chain rule flags every scan flop on no chain, and a plain flop placed
+       before the swap is rebuilt as a scan flop.
+     - high
+     - One setting (``spare_pattern``) names the spares for the flop swap,
+       the stitch, the excluded-flop list and the chain rule. The spares are
+       placed and fixed after the swap, and the spare flop stays a plain
+       DFFHQNx1. The floorplan check's spare rule requires each spare input
+       to be on a tie net of its group and each output to be open.
+     - The scan shift simulation through every chain of the final netlist
+       in ``make signoff-1g1b``. ``make 1g1b-check-floorplan``, seen to fail
+       with one spare input cut (runs/checks.rst)
+   * - H4
+     - The plan shows the earlier releases unchanged by their final DEFs
+       alone. A hold-cell bound in the common settings fails ``check-final``
+       on r14 (5,763 cells), r17 (5,818) and r20 (6,334) with identical
+       DEFs, and a spare rule without an off switch fails CI's floorplan
+       check on the base design at every landing.
+     - medium
+     - Every change to a common script is switched by a setting whose
+       default keeps releases 1.0, 1.1 and 1.2 byte for byte. Every new bound
+       (the hold-cell count, the spare rules, the ECO goal) is set in
+       revision B's settings alone, with a default that does not bind.
+       Unchanged covers the verdicts of the project's own checks on those
+       releases and of CI, as well as the DEFs.
+     - Run r28 (final DEFs 4173b7aa, f9e19802 and 3d48b97b rebuilt equal).
+       The release run r30, ``make signoff`` on all four configurations.
+       CI (``make ci``, which now also runs the function checks of
+       ``mrc-1g1b``)

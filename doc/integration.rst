@@ -11,6 +11,164 @@ flow built the layout. The block's own figures come from ``make
 check-final``, ``make idle-ratio`` and ``make views`` on the layout of r14,
 and each line names the one it came from.
 
+Release 1.3: revision B of the grade
+------------------------------------
+
+Revision B is the 1.1 GHz grade laid out anew (``make 1g1b``) and drops into
+the same slot as releases 1.1 and 1.2. Its function, register map,
+constraints, ports, pins, pin order, outline and LEF abstract are release
+1.2's, and the abstract is still release 1.1's byte for byte. The figures
+below come from ``make 1g1b-views``, ``make check-final`` and ``make
+idle-ratio`` on the layout of run r29 (commit 2c68dde), whose views are in
+``build/1g1b/views/``. What differs from release 1.2 for a parent:
+
+- Netlist, SPEF and timing models. They are revision B's own. The SPEF is
+  OpenROAD's extraction, as the sign-off extracts, where release 1.2's came
+  from the router. Read back with ``mrc_func.sdc``, the worst setup is
+  +15.0, +162.8 and +174.3 ps and the worst hold +30.9, +17.8 and +11.6 ps at
+  SS, TT and FF. With ``mrc_shift.sdc`` at SS, setup is +660.1 ps and hold
+  +29.3 ps. Every one of the 317 arcs of each model moved by up to 259 ps
+  against release 1.2's (``scripts/compare_liberty.py``). The largest
+  change is the ``rx_clk`` minimum period at SS, 640.8 to 899.3 ps, still
+  well inside the 1.6 ns period. Over the 122 timed ports the model minus
+  the block lies within -5.6 to +40.2 ps for setup and -9.1 to +10.5 ps for
+  hold at SS, as close as release 1.2's.
+- Resets. The block's own wires from ``core_rst_n`` and ``rx_rst_n`` to
+  their synchronizers take up to 262.3 and 159.8 ps at SS (release 1.2:
+  249.2 and 180.9 ps). Of the 909 ps bound, a parent must therefore keep
+  its own part under 640 ps for ``core_rst_n``, 10 ps less than for release
+  1.2, and under 720 ps for ``rx_rst_n`` as before.
+- Scan chains. The chains are stitched again after the clock tree, by clock
+  leaf and place, so the order inside each chain is new. The ports, the 16
+  chains, their domains and edges, the 12 lockup latches and the lengths
+  (7,781 flops, 486 or 487 to a chain) are as before, and chains 3, 6, 9,
+  12 and 15 again invert. The test program must take the new order from
+  the chain report of the build, ``build/1g1b/reports/scan_chains_cts.tsv``,
+  which lists every element by position. The scan shift simulation of the
+  final netlist passed through all 16 chains.
+- Spare cells. 49 groups of 11 cells, named ``spare_*`` (two INVx2, two
+  NAND2x1, two NOR2x1, one AOI22x1, one BUFx2, one DFFHQNx1 and two TIELOx1
+  tie cells), stand on a 30 um grid over the standard-cell rows. Every input
+  is held low by a tie cell and every output is open. They have no function
+  and are on no chain, and they are there so that a fault found after mask
+  can be fixed in metal alone. A parent sees them only in the netlist and
+  the GDS.
+- Power. On the workload at TT the block draws 144.9 mW (estimate, r29),
+  and the standard cells 14.43 mW on the workload and 0.521 mW idle, an
+  idle ratio of 3.61% (estimate). The IR drop is 0.57% (estimate).
+
+Scan chains of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is written by ``scripts/chain_table.py`` from the chain report of
+run r29. ``scan_out`` gives a chain's bits as shifted in or inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - lockup latches
+     - scan_out
+     - domains in order
+     - first and last flop
+   * - 0
+     - 486
+     - 1
+     - as shifted in
+     - rx_clk rise, core_clk rise
+     - ``u_capture.u_rx_ddr.rise_capture[4]$_DFF_P_``, ``u_record_store.g_bank[0].u_bank.select_at_macro[1]$_DFFE_PP_``
+   * - 1
+     - 486
+     - 1
+     - as shifted in
+     - rx_clk rise, core_clk rise
+     - ``u_capture.u_fifo.storage[163]$_DFF_P_``, ``u_aligner.sad0[287]$_DFF_P_``
+   * - 2
+     - 486
+     - 1
+     - as shifted in
+     - rx_clk fall, rx_clk rise, core_clk rise
+     - ``u_capture.u_rx_ddr.fall_capture[10]$_DFF_N_``, ``u_aligner.sad0[270]$_DFF_P_``
+   * - 3
+     - 487
+     - 0
+     - inverted
+     - rx_clk fall, core_clk rise
+     - ``u_capture.u_rx_ddr.fall_capture[7]$_DFF_N_``, ``u_record_store.g_bank[0].u_bank.macro_wdata[102]$_DFF_P_``
+   * - 4
+     - 486
+     - 1
+     - as shifted in
+     - rx_clk fall, hclk rise, core_clk rise
+     - ``u_capture.u_rx_ddr.fall_capture[5]$_DFF_N_``, ``u_aligner.sad2[84]$_DFF_P_``
+   * - 5
+     - 486
+     - 1
+     - as shifted in
+     - rx_clk fall, hclk rise, core_clk rise
+     - ``u_capture.u_rx_ddr.fall_capture[0]$_DFF_N_``, ``u_aligner.sad2[249]$_DFF_P_``
+   * - 6
+     - 487
+     - 1
+     - inverted
+     - rx_clk fall, hclk rise, core_clk rise
+     - ``u_capture.u_rx_ddr.fall_capture[6]$_DFF_N_``, ``u_record_store.g_bank[2].u_bank.macro_wdata[115]$_DFF_P_``
+   * - 7
+     - 486
+     - 1
+     - as shifted in
+     - hclk rise, core_clk rise
+     - ``coef_init[138]$_SDFF_PP0_``, ``u_aligner.window2[101]$_DFF_P_``
+   * - 8
+     - 486
+     - 1
+     - as shifted in
+     - hclk rise, core_clk rise
+     - ``coef_init[146]$_SDFF_PP0_``, ``u_equalizer.window[0][58]$_DFF_P_``
+   * - 9
+     - 487
+     - 1
+     - inverted
+     - hclk rise, core_clk rise
+     - ``coef_init[100]$_SDFF_PP0_``, ``u_equalizer.record_sum1[44]$_DFF_P_``
+   * - 10
+     - 486
+     - 1
+     - as shifted in
+     - hclk rise, core_clk rise
+     - ``coef_init[33]$_SDFF_PP0_``, ``u_adapt.copy0[0][92]$_DFF_P_``
+   * - 11
+     - 486
+     - 1
+     - as shifted in
+     - hclk rise, core_clk rise
+     - ``coef_init[27]$_SDFF_PP0_``, ``u_record_store.g_bank[2].u_bank.select_at_macro[5]$_DFFE_PP_``
+   * - 12
+     - 487
+     - 1
+     - inverted
+     - hclk rise, core_clk rise
+     - ``coef_init[470]$_SDFF_PP0_``, ``u_adapt.accumulator[2][27]$_DFF_P_``
+   * - 13
+     - 486
+     - 0
+     - as shifted in
+     - core_clk rise
+     - ``u_record_store.g_bank[2].u_bank.macro_ce[0]$_DFF_P_``, ``u_output.g_entry[6].previous_value[1]$_DFF_P_``
+   * - 14
+     - 486
+     - 0
+     - as shifted in
+     - core_clk rise
+     - ``u_record_store.g_bank[2].u_bank.select_at_macro[1]$_DFFE_PP_``, ``u_output.dec_sample[8]$_DFFE_PP_``
+   * - 15
+     - 487
+     - 0
+     - inverted
+     - core_clk rise
+     - ``u_record_store.g_bank[2].u_bank.read_data[26]$_DFF_P_``, ``u_decision_store.read_state[0]$_DFFE_PP_``
+
 Release 1.2: the 1.1 GHz grade
 ------------------------------
 

@@ -643,3 +643,113 @@ A parent built for release 1.1 must take the grade unchanged, pin windows
 included. The router keeps the release 1.1 pin windows free with routing
 blockages over them, and ``make 1g1-views`` compares the grade's LEF abstract
 with that of release 1.1 and fails on any difference.
+
+Revision B of the 1.1 GHz grade (release 1.3)
+---------------------------------------------
+
+Release 1.3 is revision B of the grade (configuration ``mrc-1g1b``, built by
+``make 1g1b``). It has the grade's RTL, constraints and 0.909 ns period, and
+keeps release 1.1's die, pins, pin order and LEF abstract. Only the layout is
+new. It recovers most of the grade's hold padding at its causes and carries
+spare cells. SRAM figures below are estimates, because the macros have
+typical-only timing models.
+
+Hold padding
+~~~~~~~~~~~~
+
+The grade's layout (run r20) has 6,334 hold delay cells, 11.7% of its 54,362
+placed cells. Run r26 counted 3,980 at scan inputs (2,052 for margin and
+1,915 for stitch order), 1,367 at SRAM inputs, 794 at flop data inputs and
+193 elsewhere. More than half came from the ECO rounds, which repaired flops
+to 16 ps and gave the SRAM clock pins 25 ps of hold uncertainty.
+
+Those margins covered a gap between two extractions. On r20 the flow read up
+to 4 ps more hold than the sign-off at the worst flop inputs and 7.3 ps more
+at the worst SRAM write input (run r27). The router's extractor and
+OpenROAD's, which the sign-off runs, compute different parasitics from the
+same layout, rules file and via resistances (run r28). With
+``extract_as_signoff``, which revision B sets, the flow's timing on extracted
+wires (both ECO rounds, the final reports and ``check-final``) and the
+hand-off SPEF take OpenROAD's extraction of the stage's DEF. The flow's SPEF
+then equals the sign-off's on every net.
+
+The chains are stitched again after the tree (``scan_restitch``). Within a
+clock leaf the flops follow decreasing early clock arrival with ``test_mode``
+at 1, so that a capture flop is clocked no later than its launch flop where
+the order allows. Where it does not, 446 stitches go into a later-clocked
+flop. The leaves are taken in place order, because ordering across them cost
+109 ps of setup through long scan branches on functional nets. Domains, edges,
+the 12 lockup latches, the 16 balanced chains and the scan ports are as in the
+grade. After the tree the grade had 2,031 hold cells and revision B has 1,098.
+
+Hold margins
+~~~~~~~~~~~~
+
+Each endpoint class is repaired to the sign-off's hold goal at FF (10 ps in
+both modes), plus the gap left between the flow's timing and the sign-off's,
+plus the loss of the ECO's delay cells between its global and detailed
+routes. The gap is 0 on the parasitics and 1.4 ps at input-port paths in mode
+shift, because the port budgets are taken from the clock arrivals when the
+SDC is read. The loss was 0.8 ps at flops and 0.7 ps at SRAM inputs in the first
+ECO round of layout b6 and none on the final layout b7 (run r29), and the
+second round mends it. At SRAM inputs it reached 1.8 ps on
+layout b4, and we allow 2.0 ps. Margins are rounded up to the next 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint class
+     - gap (ps)
+     - loss (ps)
+     - margin (ps)
+   * - flop data and scan inputs
+     - 1.4
+     - 0
+     - 11.5
+   * - SRAM inputs (estimate)
+     - 1.4
+     - 2.0
+     - 13.5
+
+The ECO repairs to ``eco_hold_margin``, 11.5 ps. Note that
+``eco_macro_hold_uncertainty`` replaces the clock's 10 ps of hold uncertainty
+at the 24 SRAM clock pins and does not add to it. It is set to 12.0 ps, and a
+repair to 11.5 ps there leaves 13.5 ps against the clock's 10 ps. A trial
+layout (b5) set it to 2.0 ps, meant as 2.0 ps more, and left the SRAM inputs
+at +4.3 ps at sign-off. The last ECO round fails below the 10 ps goal
+(``eco_hold_goal``), not below 0.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells serve no function in the signed-off netlist. They are there so
+that a fault found after mask can be fixed by a change to metal alone, and
+they are not part of the planned count of about 50,000 cells. Forty-nine
+groups are placed on a 30 um grid over the standard-cell rows (the centre band
+and the gaps between macros), and fixed after the flop swap and before global
+placement. A group contains two INVx2, two NAND2x1, two NOR2x1, one AOI22x1,
+one BUFx2 and one DFFHQNx1 (a plain flop), with two TIELOx1 tie cells, which
+is 11 cells and 1.06 um2. Each input, the flop's clock and data included, is
+held low by a tie cell of its group, and each output is open. In all the
+spares are 539 cells and 52.2 um2, about 1.1% of the 50,169 placed cells.
+All rows lie within 18.1 um of a group centre, against a bound of 30 um.
+The cells are named ``spare_*``, and ``spare_pattern`` names them for the
+flop swap, the stitch, the excluded-flop list and the chain rule. The
+sign-off's structure and equivalence items pass with them and need no entry.
+
+Budgets
+~~~~~~~
+
+We bound the hold delay cells at 3,200, about half of r20's 6,334. The first
+route (r05) had 2,248 and r10 had 2,871, before the hold margin was raised.
+``check-final`` judges the count by its rule hold_cells (``hold_cell_limit``),
+and revision B's layout of run r29 has 1,861. The locked goal for cell area is
+7,700 um2 with the spares, against r20's 7,745.7 um2, and about 98 um2 must
+therefore be recovered. At 0.058 to 0.102 um2 a delay cell, that is 960 to
+1,690 cells, and revision B has about 4,470 fewer than r20.
+
+Every change to a common script is switched by a setting whose default keeps
+releases 1.0, 1.1 and 1.2 byte for byte (final DEFs 4173b7aa, f9e19802 and
+3d48b97b), and every new bound is set in ``flow/grade_1g1b.tcl`` alone.
+``make signoff-1g1b`` runs ``mrc-1g1b`` beside the project's own checks, and
+the release run r30 will judge all four configurations.

@@ -307,5 +307,57 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 50,201, 50,583 and 54,362
      - 7,320, 7,385 and 7,746
 
+   * - `r26 <r26-hold-census.rst>`_
+     - r20's layout (0cf2375)
+     - census of the grade's 6,334 hold delay cells by class, cause and
+       stage; no layout built
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 54,362
+     - 7,746
+
+   * - `r27 <r27-parasitic-correlation.rst>`_
+     - r20's layout (0cf2375)
+     - the flow's hold at FF against the sign-off's parasitics of r20; via
+       resistance ruled out; no layout built
+     - not run
+     - not run
+     - not run
+     - gap up to 4 ps at flops, 7.3 ps at SRAM inputs
+     - not run
+     - not run
+     - 54,362
+     - 7,746
+
+   * - `r28 <r28-extraction-fix.rst>`_
+     - 8231686 (revision B, b4 and b5)
+     - the cause, the two extractors, and timing on OpenROAD's extraction
+       behind a setting; sign-off items on b4 and b5
+     - +20.5 (b4)
+     - 0
+     - +20.5
+     - +10.0 and +9.0 ps (b4), +4.2 ps (b5)
+     - 0
+     - not run
+     - 50,130 (b5)
+     - 7,499 (b5, flow)
+
+   * - `r29 <r29-revision-b.rst>`_
+     - 2c68dde (revision B, b7)
+     - revision B's layouts b1 to b7; SIGNOFF PASS for ``mrc-1g1b`` with
+       its record rows written; every own check passed
+     - +15.1
+     - 0
+     - +15.1
+     - +11.6 ps
+     - 0
+     - 0 (beyond stock rules)
+     - 50,169
+     - 7,503
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

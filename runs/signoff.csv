@@ -27,6 +27,20 @@ mrc-1g1,setup_slack_ns,0.017449
 mrc-1g1,synth_cells,44443
 mrc-1g1,timed_endpoints,37763
 mrc-1g1,wire_length_um,669654
+mrc-1g1b,bench_pass_cycles,18094
+mrc-1g1b,cell_area_um2,7503.15
+mrc-1g1b,core_area_um2,73522.5
+mrc-1g1b,die_area_um2,75948.8
+mrc-1g1b,excepted_endpoints,3738
+mrc-1g1b,exceptions,16
+mrc-1g1b,hold_slack_ns,0.011591
+mrc-1g1b,max_delays_ns,0.909
+mrc-1g1b,period_ns,0.909
+mrc-1g1b,power_mw,144.925
+mrc-1g1b,setup_slack_ns,0.015093
+mrc-1g1b,synth_cells,44443
+mrc-1g1b,timed_endpoints,37763
+mrc-1g1b,wire_length_um,674948
 mrc-eco1,bench_pass_cycles,18094
 mrc-eco1,cell_area_um2,7385.43
 mrc-eco1,core_area_um2,73522.5
