@@ -32,7 +32,11 @@ compared, and it ran without the release bars. ``make check-final`` (with at
 most 3,200 hold delay cells), ``make idle-ratio``, the scan shift simulation
 of every chain, the reset simulation, the floorplan rules with the spare
 cells, and ``make 1g1b-views`` with the LEF compared against release 1.1's
-passed on the same layout. The release run of release 1.3 has not run yet.
+passed on the same layout. Revision B is **signed off** as release 1.3: the
+release run r30 (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 8a90d70) rebuilt it with r29's final DEF byte for byte and ended
+SIGNOFF PASS with the release bars and nothing open, the record compared,
+and every own check passed again.
 
 The thinnest margins are hold at FF, +11.6 ps in both modes, and setup at
 SS, +15.1 ps in func (``u_equalizer.window`` to ``record_sum1``). The layout

@@ -680,7 +680,7 @@ the order allows. Where it does not, 446 stitches go into a later-clocked
 flop. The leaves are taken in place order, because ordering across them cost
 109 ps of setup through long scan branches on functional nets. Domains, edges,
 the 12 lockup latches, the 16 balanced chains and the scan ports are as in the
-grade. After the tree the grade had 2,031 hold cells and revision B has 1,098.
+grade. After the tree the grade had 2,031 hold cells and revision B has 1,100.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -752,4 +752,4 @@ Every change to a common script is switched by a setting whose default keeps
 releases 1.0, 1.1 and 1.2 byte for byte (final DEFs 4173b7aa, f9e19802 and
 3d48b97b), and every new bound is set in ``flow/grade_1g1b.tcl`` alone.
 ``make signoff-1g1b`` runs ``mrc-1g1b`` beside the project's own checks, and
-the release run r30 will judge all four configurations.
+the release run r30 judged all four configurations, SIGNOFF PASS each.

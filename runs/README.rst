@@ -359,5 +359,18 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 50,169
      - 7,503
 
+   * - `r30 <r30-release.rst>`_
+     - 8a90d70
+     - release run of all four configurations: SIGNOFF PASS each with the
+       release bars, final DEFs of r14, r17, r20 and r29 byte for byte
+     - +15.1 (revision B), +17.4 (grade), +18.2 (1.0, 1.1)
+     - 0
+     - +15.1
+     - +11.6 ps (revision B), +14.1, +12.8 and +13.4 ps
+     - 0
+     - 0 (beyond stock rules)
+     - 50,169, 54,362, 50,201 and 50,583
+     - 7,503, 7,746, 7,320 and 7,385
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

@@ -118,8 +118,52 @@ The re-stitch after the tree (``scan: chains stitched again after the tree,
 12 lockup latches, 446 stitches into a later-clocked flop``) removed about
 930 cells at the tree. The ECO rounds, on parasitics that now agree with
 the sign-off's and with margins of 11.5 and 13.5 ps in place of 16 and
-25 ps, added 229 cells in place of 3,494. The census of r26 was not run
-again on b7, so the cells left are not split by class here.
+25 ps, added 229 cells in place of 3,494. The census below splits the
+cells left by class.
+
+Census of b7
+~~~~~~~~~~~~
+
+``flow/hold_census.tcl`` as in run r26, on b7's final database with the
+sign-off's FF parasitics of r29, classed the 1,861 cells. Scan inputs take
+the shift session's causes, the other classes the func session's (cells
+and endpoints; SRAM figures are estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - grade (r26)
+     - revision B (b7)
+     - causes in b7
+   * - scan input
+     - 3,980
+     - 308
+     - stitch order 267 / 255, margin 37 / 37, short path 4 / 3
+   * - SRAM input
+     - 1,367
+     - 871
+     - SRAM hold time 458 / 356, skew 326 / 282, margin 87 / 87
+   * - flop data input
+     - 794
+     - 643
+     - margin 450 / 450, skew 143 / 143, untimed in func 50 / 49
+   * - other
+     - 193
+     - 39
+     - short path 17 / 11, skew 16 / 16, margin 4 / 4, untimed in func 2
+   * - all
+     - 6,334
+     - 1,861
+     -
+
+The re-stitch took the scan inputs from 3,980 cells to 308. The SRAM
+inputs keep the most, half of them for the SRAMs' 50 ps hold time, which
+no margin changes. The "margin" cause counts endpoints whose slack without
+their padding is above 10 ps, padded to the class's margin of 11.5 or
+13.5 ps. The commands were r26's, with ``FLOW_SETTINGS=flow/grade_1g1b.tcl``,
+``FLOW_BUILD=build/1g1b`` and ``HOLD_CENSUS_SPEF`` at
+``build/signoff/mrc-1g1b/parasitics/FF.spef``.
 
 Sign-off of b7
 --------------
@@ -207,4 +251,3 @@ Not done
   goal were met without it.
 - The repair picks its delay cells itself. Whether each padded path got the
   cell or pair with the least area for its need was not checked.
-- The census of the remaining 1,861 cells by class and cause.
