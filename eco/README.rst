@@ -76,3 +76,51 @@ the copy.
 
 The patch is written with ``make eco1-patch ECO1_EDIT=FOLDER`` from an edited
 copy, against the sources of the checked-out commit.
+
+Metal fix B1 (release 1.4)
+--------------------------
+
+Release 1.4 changes revision B's layout in metal alone. A read of CMD
+(0x004) with ``hsize`` 2 now gives OKAY with 0 and no wait state, as every
+other readable register does, so a debug port that dumps the mapped
+registers in turn no longer stops at CMD. ID[7:0] is the fix level of the
+register file and reads 0x02, so ID reads 0x4D524302. A CMD read with another
+``hsize`` or an unaligned address still gives ERROR, and a CMD write is
+unchanged. The interface document gives the function.
+
+The change is a second patch, ``eco2.patch``, made against release 1.1's
+sources (release 1.0's with ``eco1.patch`` applied) with paths one level
+deep, as for the first. The reference model answers no bus transfer, so the
+model and the test cases stay as release 1.1 has them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``rtl/mrc_regs.sv``
+     - The CMD read term leaves ``early_error``, and ``ID_VALUE`` becomes
+       0x4D524302
+   * - ``tb/mrc_tb.sv``
+     - ID is expected as 0x4D524302. A CMD read must give OKAY with 0 in
+       one data cycle back to back with reads of a bad ``hsize`` or address
+       (which must still give a two-cycle ERROR), just before a CMD write and
+       in its wait state and OKAY cycle, while BUSY and in the second ERROR
+       cycle of a refused CMD write, during a core reset and an rx reset in
+       mid-pass, and in the first cycle after ``core_rst_n``, ``rx_rst_n``
+       and ``hresetn`` rise. STATUS is read after each, and the command
+       around the reads must run to its end, so that a read is seen to start,
+       refuse or disturb nothing
+
+``make eco2-copy`` writes the patched copy under ``build/eco2/src`` in the
+same way as ``eco1-copy``, with ``eco2.patch`` applied after ``eco1.patch``,
+and ``make eco2-design`` writes ``build/eco2/design.json``, the copy's
+description with core_clk at the grade's 0.909 ns. By hand, the second patch
+follows the first::
+
+    patch -d DIR -p1 < eco/eco2.patch
+
+The patch is written with ``make eco2-patch ECO2_EDIT=FOLDER`` from an edited
+copy, against the checked-out sources with ``eco1.patch`` applied. The edited
+copy is made by hand as above, without ``eco_copy.py``, so that its
+``design.json`` keeps the repository's paths.
