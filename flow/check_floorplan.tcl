@@ -320,11 +320,39 @@ if {$spare_pattern ne ""} {
   }
 
   # Ties and open outputs
+  # A metal fix names the spares it uses (eco_spares_used). Each of those is
+  # on the function: no input on a tie net and an output that drives a load.
+  if {![info exists eco_spares_used]} { set eco_spares_used {} }
+  set used_count 0
   foreach inst $spares {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] || [$inst findITerm SE] ne "NULL" || [$inst findITerm SI] ne "NULL"} {
       lappend faults "$name is a scan flop ($master)"
+    }
+    if {$name in $eco_spares_used} {
+      incr used_count
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} { continue }
+        if {$net eq "NULL"} {
+          lappend faults "$name/$pin of a used spare is on no net"
+          continue
+        }
+        set drivers {}
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { lappend drivers [$other getInst] } else { incr loads }
+        }
+        if {[$iterm isInputSignal] && [llength $drivers] == 1 && [[[lindex $drivers 0] getMaster] getName] eq $spare_tie_cell} {
+          lappend faults "$name/$pin of a used spare is still on the tie net [$net getName]"
+        }
+        if {[$iterm isOutputSignal] && $loads + [llength [$net getBTerms]] == 0} {
+          lappend faults "$name/$pin of a used spare drives no load"
+        }
+      }
+      continue
     }
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
@@ -379,8 +407,11 @@ if {$spare_pattern ne ""} {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} { continue }
     incr cells
   }
-  verdict spares $faults [format "%d groups of %d cells (%.1f %% of %d cells), fixed on free row sites, inputs on tie nets, outputs open, every row within %.2f um of a group" \
-    [dict size $groups] [llength $spares] [expr {100.0 * [llength $spares] / max($cells, 1)}] $cells $reach]
+  if {$used_count != [llength $eco_spares_used]} {
+    lappend faults "[llength $eco_spares_used] spares named as used, $used_count found"
+  }
+  verdict spares $faults [format "%d groups of %d cells (%.1f %% of %d cells), fixed on free row sites, inputs on tie nets and outputs open but for %d used by a metal fix, every row within %.2f um of a group" \
+    [dict size $groups] [llength $spares] [expr {100.0 * [llength $spares] / max($cells, 1)}] $cells $used_count $reach]
 }
 
 # The remaining rules need stitched chains.

@@ -1,0 +1,189 @@
+# Metal fix B1 (ECO 2, release 1.4) on revision B of the 1.1 GHz grade: a
+# CMD read answers OKAY with 0, and ID[7:0] reads the fix level 0x02. The
+# design is the patched copy (eco/eco2.patch on release 1.1's sources) at
+# 0.909 ns, and files.synth its synthesized netlist, against which the
+# equivalence compares the layout. The layout is revision B's, changed in
+# metal alone by flow/eco2.mk; everything else is as in signoff/mrc_1g1b.toml.
+include = "signoff/mrc_1g1b.limits.toml"
+name = "mrc-eco2"
+design = "$build/design.json"
+patience = 3
+
+# A scratch build is judged with -D build=FOLDER, and a scratch revision B
+# build as the start with -D start=FOLDER.
+[vars]
+build = "build/eco2"
+start = "build/1g1b"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mrc_1g1_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrc_1g1_shift.sdc"]
+
+# MACROS
+# The kit's models OR a write into the old word, so our own models stand in.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_fifo.write_gray", "u_capture.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_fifo.arm_request", "u_capture.u_fifo.flush_request", "u_capture.u_fifo.flush_ack", "u_capture.rx_gate_request"]
+reason = "levels of the arm and flush handshakes and the rx gate request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.command_request", "u_regs.reset_ack", "u_sequencer.done", "u_sequencer.core_ok"]
+reason = "four-phase command request and acknowledge, and the done and core-ready levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst", "rx_rst"]
+reason = "the core and rx resets, synchronous to their own clocks, are seen by the other side as levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["host_reset_hclk"]
+to = ["u_host_to_core_sync.sync_meta"]
+modes = ["func"]
+reason = "the AHB reset, registered once on hclk, reaches the core as a level, while the register file takes the pin synchronously as it comes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.u_fifo.storage"]
+reason = "FIFO words are read only under the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_op", "u_regs.command_record", "u_regs.passes", "u_regs.step", "u_regs.start", "u_regs.pairs", "u_regs.target_taps", "u_regs.length"]
+to = ["u_sequencer.capture_record", "u_sequencer.last_pass", "u_sequencer.step_shift", "u_sequencer.window_start", "u_sequencer.window_pairs", "u_sequencer.target", "u_sequencer.record_length", "u_sequencer.pass_pairs", "u_sequencer.state", "u_sequencer.coef_load", "u_sequencer.capture_start"]
+reason = "the sequencer's copy registers sit behind its copy clock gate, which opens only in the cycle that accepts a synchronized request, and OP is decoded in that cycle alone. The AHB side refuses writes to these registers from the command write until done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["coef_init"]
+to = ["u_adapt.accumulator", "u_adapt.copy0", "u_adapt.copy1"]
+reason = "the initial coefficients (coef_init) are loaded only by the coefficient load of an accepted RUN, and the AHB side refuses COEF writes from the command write until done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.result_length", "u_sequencer.result_overrun", "u_sequencer.result_capture_err", "u_sequencer.result_offset0", "u_sequencer.result_offset2", "u_adapt.accumulator"]
+to = ["u_regs.length", "u_regs.overrun", "u_regs.capture_err", "u_regs.offset0", "u_regs.offset2", "coef_init"]
+reason = "results and adapted coefficients are copied into hclk registers under the synchronized done event, while the core holds them still"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.result_changes"]
+to = ["u_regs.changes"]
+reason = "the decision-change count (CHANGES, release 1.1) is copied into its hclk register under the synchronized done event of a RUN, as OFFSETS is; the sequencer loads it when the last pass ends, before done rises, and holds it until the last pass of the next RUN"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_host_sync.release_meta", "u_core_reset_host_sync.release_stable"]
+modes = ["func"]
+reason = "the register file's own synchronizer of the core reset, asserted at once and released through two hclk flops, so that a command is refused from the first cycles of a short pulse"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "asynchronous at the pins, asserted at once and released through two flops of the domain clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so that the tester drives each domain reset directly"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the register file ignores burst and protection, and takes a transfer on htrans[1] alone"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow builds the scan flops, chains and lockup latches after the floorplan, and the RTL ties the scan outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between chain segments of different clocks or edges hold the data for half a scan cycle"
+
+# POWER
+# Every macro counts as active at the specification's figure, which bounds five active at once.
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x64 = 1.5
+
+# METAL FIX
+# No cell is added, removed, moved or resized, fill included, and no spare
+# changes master or place. Ports, pins, their order, the outline and the
+# clock tree stay revision B's, and M5 to M7 with their vias are unchanged,
+# so that the fix costs the masks of M1 to M4 and V1 to V3 alone.
+[frozen]
+start = "$start/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "M7", "V4", "V5", "V6"]
+reason = "metal fix B1 is made on revision B's base layers with its spare cells, and its masks are M1 to M4 and V1 to V3"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+# Hold at FF and setup at SS keep release 1.0's margin of 10 ps in both modes.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.010
