@@ -549,3 +549,125 @@ outside the planned cell count, and the specification gives the reason.
        The release run r30, ``make signoff`` on all four configurations.
        CI (``make ci``, which now also runs the function checks of
        ``mrc-1g1b``)
+
+Metal fix B1, ECO 2 (release 1.4)
+---------------------------------
+
+Release 1.4 answers a read of CMD with OKAY and 0 and gives the register
+file's fix level in ID[7:0], by a change to revision B's layout in metal
+alone. The plan for it was reviewed by reading only, against the
+requirements, the register file's RTL with the ECO 1 patch, the interface,
+the spare and power-grid scripts, revision B's configuration and the sign-off
+command's notes on ECOs, before the fix was built. Each finding below came
+with a worked failing case, and the plan was fixed for each. Where the build
+differs from the plan's fix, the table gives what was built.
+
+The cases worked and found sound include the two-line RTL change (a legal CMD
+read gets OKAY and 0 with no wait state, a bad ``hsize`` or unaligned address
+still gets ERROR, and a CMD write keeps its wait state, its refusal and its
+two-cycle ERROR). A CMD read in a write's wait state, in the second ERROR
+cycle, in the cycle of a write's OKAY and in the first cycle after each reset
+leaves ``command_check`` and REFUSED untouched, since ``data_write`` is 0.
+Also found sound were the edit without a flop, about 8 to 12 spare groups in or
+beside the north centre gap, an AOI22x1 with paired inputs as a NOR2 for want
+of a tie-high cell, the setup margins of the new paths, hold that is only
+lengthened, the power grid on M1, M2 and M5 to M7, and the LEF, cell area,
+clock sinks, crossings and idle power, none of which change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - For a legal CMD transfer the ready flop's next state is 0 for a read
+       (the first cycle of its ERROR) and for a write (its wait state), so
+       synthesis may build it with no read term. Cutting the read term from
+       the error alone then answers a CMD read with ``hreadyout`` 0 and
+       ``hresp`` 0, then ``hreadyout`` 1 and ``hresp`` 1. That is a one-cycle
+       ERROR, which AHB-Lite forbids, and the dump still stops. A mask built
+       from the address inputs alone also clears the error in the second
+       cycle of a refused write's ERROR when a CMD read is presented, and
+       equivalence fails.
+     - high
+     - Both response flops change, gated by response_ready. With
+       m = response_ready & take & sel_cmd & address_ok & ~hwrite, the error
+       flop takes error_D & ~m and the ready flop ready_D | m. The edit is
+       written as next-state equations that equal the patched RTL in every
+       state. As built, m comes from four nets of r29 (``sel_cmd``,
+       ``~address_ok``, ``hwrite`` after its input buffer and
+       ``~(response_ready & take)``) through spares of group g27, 8.4 um
+       from the response flops. Its BUFx2 delays m into the error flop,
+       which the new term otherwise reached ahead of the flop's old hold
+       buffer (hold 9.7 ps on the first trial, 29.6 ps after, run r31).
+     - Bench: CMD reads (OKAY, 0, no wait state) back to back with reads of
+       a bad ``hsize`` or address (two-cycle ERROR), just before a CMD write
+       and in its wait state and OKAY cycle, while BUSY, in the second ERROR
+       cycle of a refused CMD write, during core and rx resets in mid-pass,
+       and in the first cycle after each of the three resets (``config``,
+       ``core_reset``, ``rx_reset``, ``hreset``). On release 1.3's RTL every
+       new check fails (12 failed checks in ``config``, 3 in ``core_reset``,
+       3 in ``hreset``, 2 in ``rx_reset``). Sign-off equiv and rtl of
+       ``mrc-eco2`` in run r31
+       (equiv passed 6 of 6 items and rtl 7 of 7 in run r31), and its hold
+       goal at FF (+11.6 ps in both modes in r31, and 37.9 and 27.5 ps on the new paths in func and shift)
+   * - M2
+     - ID bit 1 is 0 up to release 1.3, so synthesis left no logic for word
+       0 on ``hrdata[1]`` and there is nothing to change where it is
+       driven. A new decode of data_word = 0 is needed, and the RTL also
+       drives ID on ``hrdata`` during the ERROR to an unaligned read of
+       0x002. Counted from register pins, the edit needs 50 to 76 nets, tie
+       nets included, against a goal of 60.
+     - medium
+     - W0, the decode of data_word = 0, is not limited to OKAY reads.
+       ``hrdata[1]`` takes hrdata1_D | (hrdata0_D & W0) and ``hrdata[0]``
+       takes hrdata0_D & ~W0, ahead of the output buffers. A dry run lists
+       the spares and nets before routing, and the decode nets that r29 has
+       are reused. The goal is at most 100 rerouted nets. As built, r29's
+       word-zero decode (``_2591_``) is reused and four spares of group g32,
+       nearest the ``hrdata`` output buffers, take the new logic. The fix
+       changes 24 nets (11 new, 10 that gain branches, 3 tie nets cut only).
+     - Bench reads of ID expecting 0x4D524302. On release 1.3's RTL
+       ``idle`` fails 4 checks and ``stall_end`` 3 on them. Sign-off equiv
+       and rtl of ``mrc-eco2`` in run r31, and its nets_rerouted goal (M3)
+   * - M3
+     - The changed nets (data_word, ``hwrite``, ``haddr``, ``hsize``, the
+       response flops' inputs, the nets into the ``hrdata`` buffers) run
+       today on M2 to M7. A net whose wire is destroyed and routed again
+       loses its M5 to M7 segments, and the router, left to itself, moves
+       neighbouring wires and the ``core_clk`` trunk on M6 and M7. The
+       [frozen] table's layers item on M5 to M7 and V4 to V6 then fails, and
+       nets_rerouted grows.
+     - high
+     - The layers of every candidate net are listed from r29's DEF. Each
+       changed net keeps its wiring and gains branches. The changed nets are
+       routed in a scratch session with every other net held as special
+       wiring, routed once on trial before the masks are claimed, and
+       spliced into the patched DEF. As built, cuts are made on M1 to M3
+       alone (the D-pin and output-buffer stubs and the tie-net drops to
+       lifted pins), and a net that gains pins is routed as a branch to a
+       block pin drawn over one of its own M2 to M4 segments near the new
+       pins. All added wiring is on M1 to M4 and V1 to V3.
+     - Sign-off frozen of ``mrc-eco2`` in run r31, holding the base layers,
+       the clock tree, and M5 to M7 with V4 to V6
+       (all 12 items passed with 0 changes in run r31). Its nets_rerouted goal,
+       read 24 against at most 100.
+       ``core_clk`` insertion and skew at SS of
+       322.3 and
+       43.1 ps, beside r29's 322.3 and
+       43.1 ps. The run record's list of changed nets with their layers
+   * - M4
+     - The plan called ID[7:0] the revision of the block's function, with
+       0x01 for releases 1.0 to 1.3. Release 1.1 changed the function
+       (CHANGES at 0x02C), so firmware reading 0x01 cannot tell release 1.0
+       from 1.1 by it.
+     - medium
+     - ID[7:0] is the fix level of the register file, 0x01 before metal fix
+       B1 and 0x02 after. The interface says that releases 1.0 and 1.1
+       share 0x01 and differ at 0x02C.
+     - Bench reads of ID expecting 0x4D524302 (M2). The interface's
+       register table

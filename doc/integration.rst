@@ -11,6 +11,63 @@ flow built the layout. The block's own figures come from ``make
 check-final``, ``make idle-ratio`` and ``make views`` on the layout of r14,
 and each line names the one it came from.
 
+Release 1.4: metal fix B1
+-------------------------
+
+Release 1.4 is revision B changed in metal alone (``make eco2``), and it
+drops into the same slot as releases 1.1 to 1.3. Its base layers,
+constraints, ports, pins, pin order, outline and 0.909 ns core period are
+revision B's. The figures below come from ``make eco2-views``, ``make
+check-final`` and ``make idle-ratio`` on the fix's layout of run r31
+(commit 3a57194), whose views are in
+``build/eco2/views/``. What differs from release 1.3 for a parent:
+
+- Register map. ID reads 0x4D524302. Its low byte is the register file's fix
+  level, 0x02 from release 1.4 and 0x01 before. A read of CMD (0x004) with
+  ``hsize`` 2 gives OKAY with 0 and no wait state, where release 1.3 gave
+  ERROR, so a debug port that reads every mapped register in turn now passes
+  CMD and reaches STATUS and the registers after it. A CMD read with another
+  ``hsize`` or an unaligned address still gives ERROR, and a CMD write
+  behaves as before. The interface document gives both registers, and where
+  a CMD read meets other requests.
+- Layout. No cell is added, removed, moved or resized. Twelve of the 539
+  spare cells (in groups g27, g42 and g32, beside the register file's
+  response flops and the ``hrdata`` output buffers) now carry the fix, and
+  the other 527 keep their inputs tied low and their outputs open. Only M1
+  to M4 and V1 to V3 differ from release 1.3, and M5 to M7, V4 to V6 and the
+  clock tree are as drawn there.
+- Abstract. The LEF abstract of ``make eco2-views`` equals release 1.1's
+  byte for byte, as release 1.3's does. The fix's final DEF lists the block
+  pins in revision B's database order, which the abstract follows. A parent
+  built for release 1.1 therefore takes release 1.4 unchanged at its pins
+  and pin windows.
+- Timing models. Only arcs whose paths pass the changed nets can move. The
+  fix taps the nets of the CMD address decode and of ``address_ok`` (from
+  ``haddr`` and ``hsize``), ``hwrite``'s net after its input buffer, and the
+  complement of response_ready & take (from ``hsel``, ``hready``,
+  ``htrans[1]`` and the flop behind ``hreadyout``). It feeds ``hrdata[1:0]``
+  ahead of their output buffers. We therefore expect changes in the
+  clock-to-output arcs of ``hrdata``, in the setup and hold checks of the
+  address-phase inputs and ``hready``, and at ``hreadyout`` only if the tap
+  on the response_ready term reaches its arc. Against release 1.3's models,
+  34 of 317 arcs moved by 1 ps or more at SS, on 26 pins: ``haddr[11:0]``, ``hready``, ``hsel``, ``hsize[2:0]``, ``htrans[1]``, ``hwrite``, ``hwdata[0]``, ``hwdata[1]``, ``hwdata[4]``, ``hwdata[5]``, ``hrdata[1:0]`` and ``hrdata[30]`` (by 1.2 ps). The largest change is +92.8 ps on the setup of ``haddr[1]`` (+64.4 ps at TT and +48.3 ps at FF, where 33 arcs on 25 pins moved). The setup checks of four ``hwdata`` bits grew by 68 ps, because the refusal of a CMD write reaches the response flops through the new gates. The clock-to-output of ``hrdata[1]`` grew by 65.5 ps at SS, and the early one of ``hrdata[0]`` fell by 36.8 ps. ``hreadyout`` and ``hresp`` are unchanged (``scripts/compare_liberty.py`` against release 1.3's models).
+- Netlist and SPEF. They are the fix's own. Read back with
+  ``mrc_func.sdc`` and ``mrc_shift.sdc``, the worst slacks are
+  setup 15.0, 162.8 and 174.3 ps and hold 30.9, 17.8 and 11.6 ps at SS, TT and FF in func, and setup 660.1 ps and hold 30.1 ps at SS in shift.
+- Scan chains. The fix changes no scan connection, so the chains, their
+  order and their lengths are revision B's, and the test program keeps the
+  chain report of revision B's build. The scan shift simulation of the
+  fix's final netlist with that report gave
+  a pass on all 16 chains in 1,006 shift cycles.
+- Resets. No reset net is among the changed nets. A parent keeps its own
+  part of the 909 ps bound under 640 ps for ``core_rst_n`` and under 720 ps
+  for ``rx_rst_n``, as for release 1.3 (run r29).
+- Power. On the workload at TT the block draws
+  144.9 mW (estimate).
+  The standard cells draw
+  14.43 mW on the workload and 0.52 mW in idle, an idle ratio of 3.61%
+  (estimate). The IR drop is 0.57% per rail (estimate).
+
 Release 1.3: revision B of the grade
 ------------------------------------
 

@@ -199,14 +199,20 @@ ignored on write.
    * - 0x000
      - ID
      - RO
-     - 0x4D524301
-     - identification
+     - 0x4D524302 (0x4D524301 before release 1.4)
+     - identification. [31:8] 0x4D5243. [7:0] the register file's fix level,
+       0x01 in releases 1.0 to 1.3 and 0x02 from release 1.4. Releases 1.0
+       and 1.1 both read 0x01 and differ at 0x02C, which gives ERROR on 1.0
+       and OKAY on 1.1
    * - 0x004
      - CMD
-     - WO
+     - WO, reads 0 from release 1.4
      -
      - [1:0] OP: 1 CAPTURE, 2 RUN, other values refused. [5:4] RECORD for
-       CAPTURE, 3 refused. Reads give ERROR
+       CAPTURE, 3 refused. From release 1.4 a read with ``hsize`` 2 gives
+       OKAY with 0 and no wait state. Releases 1.0 to 1.3 answer it with
+       ERROR. A read with another ``hsize`` or an unaligned address gives
+       ERROR in every release
    * - 0x008
      - STATUS
      - RO, W1C
@@ -313,7 +319,8 @@ CORE_READY is 0, when OP or RECORD is not valid, or for RUN when LEN1 is 0.
 Where requests meet
 -------------------
 
-The rows that name CHANGES were added in release 1.1.
+The rows that name CHANGES were added in release 1.1, and those that name a
+read of CMD in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -380,3 +387,21 @@ The rows that name CHANGES were added in release 1.1.
    * - read of CHANGES in the first cycle after ``rx_rst_n`` rises
      - OKAY with the count from before the reset. The register file is not
        affected by the rx reset
+   * - reads of CMD while BUSY, one after another during a RUN (release 1.4)
+     - OKAY with 0 each. BUSY stays 1, REFUSED is not set, and the command
+       runs to its end
+   * - read of CMD whose address phase comes just before a CMD write, in the
+       write's wait state or in the cycle of its OKAY (release 1.4)
+     - OKAY with 0 and no wait state. The write keeps its wait state and its
+       response, and its command is taken once
+   * - read of CMD whose address phase comes in the second ERROR cycle of a
+       refused CMD write (release 1.4)
+     - OKAY with 0. REFUSED is set by the write, and the read changes nothing
+   * - read of CMD during a core or rx reset, or in the first cycle after
+       ``core_rst_n``, ``rx_rst_n`` or ``hresetn`` rises (release 1.4)
+     - OKAY with 0. The read starts and refuses nothing. A CMD write that
+       follows while CORE_READY is 0 is refused as before
+   * - reads of 0x004 with ``hsize`` other than 2, or of 0x005 to 0x007,
+       between legal reads of CMD (release 1.4)
+     - ERROR in two cycles each, as at every address, with REFUSED not set.
+       The legal reads give OKAY with 0

@@ -753,3 +753,199 @@ releases 1.0, 1.1 and 1.2 byte for byte (final DEFs 4173b7aa, f9e19802 and
 3d48b97b), and every new bound is set in ``flow/grade_1g1b.tcl`` alone.
 ``make signoff-1g1b`` runs ``mrc-1g1b`` beside the project's own checks, and
 the release run r30 judged all four configurations, SIGNOFF PASS each.
+
+CMD reads and the fix level in ID (metal fix B1, release 1.4)
+-------------------------------------------------------------
+
+Release 1.4 is metal fix B1 (ECO 2), the first change to revision B's layout
+made in metal alone. Revision B is the grade's production layout, and its base
+layers are now taken as fixed, so a later change to it uses the spare cells
+that it carries. The fix is built by ``make eco2`` and signed off as
+``mrc-eco2``.
+
+The SoC's debug port reads every mapped register of a block in turn and stops
+at the first ERROR response. Up to release 1.3, CMD at 0x004 is write-only and
+answers a read with ERROR, so a dump of the block never reaches STATUS and the
+registers after it. Firmware must also be able to tell a part with the fix
+from one without it.
+
+Function
+~~~~~~~~
+
+- A read of CMD (0x004) with ``hsize`` 2 gives OKAY with 0 and no wait state,
+  as every other readable register does. A CMD read with another ``hsize`` or
+  an unaligned address still gives the two-cycle ERROR, as at every address.
+- A CMD read never sets STATUS.REFUSED, and it never starts, refuses or
+  disturbs a command. It may come at any time, for example while BUSY is 1,
+  in the cycle after a CMD write's response, while the core or rx domain is
+  in reset, and in the first cycle after ``core_rst_n``, ``rx_rst_n`` or
+  ``hresetn`` rises.
+- A CMD write is unchanged. It takes one wait state and gives OKAY or ERROR,
+  and a refused command sets REFUSED as before.
+- ID[7:0] is the fix level of the register file. It is 0x01 in releases 1.0
+  to 1.3 and 0x02 from release 1.4, so ID reads 0x4D524302. ID[31:8] stays
+  0x4D5243.
+
+The fix level does not tell release 1.0 from release 1.1. Both read 0x01, and
+they differ at 0x02C, which gives ERROR on release 1.0 and OKAY on release
+1.1.
+
+Ports, every other register, the beats, throughput, interrupts and the root
+gates stay as in release 1.3, and so do the die, the pins, their order, the
+LEF abstract, the constraints and the 0.909 ns core period.
+
+In the RTL the change is two lines of the register file. The CMD read term
+``(~hwrite & sel_cmd)`` leaves the address-phase error ``early_error``, and
+``ID_VALUE`` becomes 0x4D524302. These lines and the testbench's new checks
+are one patch on top of release 1.1's sources, which make applies to a copy
+(`Functional ECOs <../eco/README.rst>`__, Metal fix B1). The reference model
+answers no bus transfer and does not change. The synthesized patched copy is
+the reference netlist for the sign-off's equivalence, and the layout itself
+is never synthesized again.
+
+The edit
+~~~~~~~~
+
+The fix is a scripted stage on revision B's final database, the final DEF of
+run r29, which make checks by its hash before it starts. The edit is written
+first as next-state equations of the outputs that change. Here error_D,
+ready_D, hrdata1_D and hrdata0_D are the functions that r29's netlist gives
+them, error and ready are the response flops behind ``hresp`` and
+``hreadyout``, take is ``hsel & hready & htrans[1]`` and W0 is the decode of
+data_word = 0::
+
+    m          = response_ready & take & sel_cmd & address_ok & ~hwrite
+    error     <= error_D & ~m
+    ready     <= ready_D | m
+    hrdata[1]  = hrdata1_D | (hrdata0_D & W0)
+    hrdata[0]  = hrdata0_D & ~W0
+
+Both response flops must change. For a legal CMD transfer the ready flop's
+next state is 0 for a read (the first cycle of its ERROR) and for a write (its
+wait state), so a cut of the error term alone would answer a CMD read with a
+one-cycle ERROR, which AHB-Lite forbids. The response_ready factor holds m at
+0 in a CMD write's wait state and in both cycles of an ERROR. The edit
+therefore equals the patched RTL in every state, illegal bus inputs included.
+
+ID bit 1 is 0 up to release 1.3, so no logic for word 0 drives ``hrdata[1]``
+and the decode has to be joined to it. W0 is not limited to OKAY reads,
+because the RTL drives ID on ``hrdata`` also in the ERROR to an unaligned read
+of 0x002. The port nets ``hrdata[1:0]`` end on M5 pins, so the change is made
+ahead of their output buffers.
+
+The script finds the nets that it reuses by the function that each computes,
+which it simulates over random values of the register file's ports and
+registers. ``make eco2-dry-run`` lists these nets, the spares and the layers
+of every changed net before anything is cut or routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - net in r29
+     - use
+   * - ``sel_cmd``
+     - ``u_regs._1068_``
+     - term of m
+   * - ``~address_ok``
+     - ``u_regs._1079_``
+     - term of m
+   * - ``hwrite``
+     - ``net5394``, after the input buffer
+     - term of m
+   * - ``~(response_ready & take)``
+     - ``u_regs._0773_``
+     - term of m
+   * - data_word = 0
+     - ``_2591_``
+     - W0
+   * - error_D
+     - ``net6603``, after the error flop's hold buffer
+     - old driver of the error flop
+   * - ready_D
+     - ``u_regs._1083_``
+     - old driver of the ready flop
+   * - hrdata0_D
+     - ``net5438``
+     - old driver of the ``hrdata[0]`` output buffer
+   * - hrdata1_D
+     - ``net5449``
+     - old driver of the ``hrdata[1]`` output buffer
+
+Spare cells of the fix
+~~~~~~~~~~~~~~~~~~~~~~
+
+The new logic is built from 12 of the 539 spare cells, taken from the groups
+nearest the response flops and the ``hrdata`` output buffers. No flop is
+needed. The groups have no tie-high cell, so an AOI22x1 with its inputs paired
+serves as a NOR2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - site
+     - cells used
+   * - g27
+     - 8.4 um from the response flops
+     - ``nor0``, ``nor1`` (NOR2x1), ``nand0`` (NAND2x1), ``inv0``, ``inv1``
+       (INVx2), ``aoi0`` (AOI22x1 as a NOR2), ``buf0`` (BUFx2)
+   * - g42
+     -
+     - ``nor0`` (NOR2x1)
+   * - g32
+     - nearest the ``hrdata`` output buffers
+     - ``inv0``, ``inv1`` (INVx2), ``nor0`` (NOR2x1), ``aoi0`` (AOI22x1)
+
+Each used spare input is lifted from its tie net and joined to the function,
+and the old connection is cut. Every unused spare keeps each input on a tie
+net and each output open. The list stands in ``flow/eco2.tcl``
+(``eco_spares_used``), which the floorplan check's spare rule reads, and the
+edit stops if its own pick differs from it.
+
+No cell is added, removed, moved or resized, fill included, and no spare
+changes its master or place. Hold can therefore be mended only with spare
+buffers or inverter pairs. The BUFx2 of group g27 delays m into the error
+flop, because without it the new term reached the flop ahead of the flop's
+old hold buffer. Hold there was 9.7 ps on the first trial and 29.6 ps with
+the buffer (run r31).
+
+Routing
+~~~~~~~
+
+The fix changes 24 nets: 11 new nets, 10 reused or old-driver nets that gain
+branches, and 3 spare tie nets that are only cut. A net routed afresh would
+lose any segment it has on M5 to M7, and the router, left to itself, also
+moves neighbouring wires and the ``core_clk`` trunk on M6 and M7. We therefore
+keep all the wiring of every changed net and cut only on M1 to M3, at the
+D-pin and output-buffer stubs and at the tie-net drops to the lifted pins.
+
+The changed nets are routed in a scratch layout in which every other net is
+held as special wiring. A net that gains pins is routed as a branch to a
+block pin drawn over one of its own M2 to M4 segments near the new pins, and
+the branch is spliced back into the DEF. All added wiring is on M1 to M4 and
+V1 to V3, so the fix needs new masks for those seven layers alone.
+
+Timing
+~~~~~~
+
+Every new path is in the ``hclk`` domain. The paths run from ``haddr``,
+``hsize``, ``htrans``, ``hsel``, ``hwrite`` and ``hready`` and from the
+response_ready flop to the response flops, and from the data-phase flops
+(data_word) to ``hrdata``. In mode func an input path keeps the 4.0 ns period
+less the 1.8 ns input delay and 120 ps of setup uncertainty, about 2.08 ns,
+and an output path less the 2.0 ns output delay, about 1.88 ns. In mode shift
+the register file's flops run on ``scan_clk`` with the shift mode's port
+budgets.
+
+Sign-off
+~~~~~~~~
+
+``mrc-eco2`` (``signoff/mrc_eco2.toml``) includes revision B's locked limits
+and judges the patched copy with its design description at 0.909 ns. Its
+[frozen] table holds the base layers, ports, pins, pin order, outline and
+clock tree to revision B's final DEF, and M5 to M7 with V4 to V6 unchanged.
+Its goals are setup at SS and hold at FF of +10 ps or better in both modes,
+no cell added, removed, moved or resized, and at most 100 rerouted nets.
+``make signoff`` runs it after the four earlier configurations. Releases 1.0
+to 1.3 stay buildable, with their final DEFs unchanged.

@@ -35,6 +35,10 @@ eco2-picture: eco2
 	  PICTURE_MARK="$$(sed -n '/^set eco_spares_used {/,/}/p' $(ECO2_SETTINGS) | grep -o 'spare_[a-z0-9_]*')" \
 	  PICTURE_PNG=doc/images/mrc_eco2_region.png $(KLAYOUT) -zz -r scripts/eco2_picture.py
 
+# Worst setup and hold through the used spares, in each mode at SS and FF
+eco2-paths: eco2-views
+	@$(ECO2_MAKE) eco2-paths-report
+
 eco2-handoff:
 	@$(ECO2_MAKE) handoff HANDOFF_NOTE=doc/handoff-1.4.rst
 
@@ -52,7 +56,7 @@ signoff-eco2: eco2-views
 	cat $(SIGNOFF_OUT)/mrc-eco2.log; \
 	exit $$status
 
-.PHONY: eco2 eco2-dry-run eco2-views eco2-picture eco2-handoff eco2-function signoff-eco2
+.PHONY: eco2 eco2-dry-run eco2-views eco2-paths eco2-picture eco2-handoff eco2-function signoff-eco2
 
 # FIX STAGES
 # Read in the second make call. Each stage keeps its inputs' hash, as the
@@ -105,5 +109,12 @@ $(BUILD)/final.odb: $(BUILD)/eco2_final.hash
 	@cp $(ECO2_START)/reports/scan_excluded.tsv $(BUILD)/reports/scan_excluded.tsv
 	@cat $(BUILD)/reports/final_slack.rpt
 
-.PHONY: eco2-dry-run-report
+eco2-paths-report:
+	@for mode in func shift; do for corner in ss ff; do \
+	  ECO2_MODE=$$mode FLOW_CORNER=$$corner FLOW_SDC=$(MODE_SDC_PREFIX)$$mode.sdc $(call run_layout,flow/eco2_paths.tcl) \
+	    > $(BUILD)/logs/eco2_paths_$${mode}_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/eco2_paths_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^eco2 paths:' $(BUILD)/logs/eco2_paths_$${mode}_$$corner.log; \
+	done; done
+
+.PHONY: eco2-dry-run-report eco2-paths-report
 endif

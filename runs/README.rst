@@ -372,5 +372,19 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 50,169, 54,362, 50,201 and 50,583
      - 7,503, 7,746, 7,320 and 7,385
 
+   * - `r31 <r31-metal-fix-b1.rst>`_
+     - 3a57194 (metal fix B1)
+     - metal fix B1 on revision B's final layout with 12 spare cells and
+       24 rerouted nets; four sign-off runs, the last SIGNOFF PASS for
+       ``mrc-eco2`` with its record rows written; every own check passed
+     - +15.1
+     - 0
+     - +15.1
+     - +11.6 ps
+     - 0
+     - 0 (beyond stock rules)
+     - 50,169
+     - 7,503
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

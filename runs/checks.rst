@@ -270,3 +270,34 @@ repository.
    * - SPEF comparison (``scripts/compare_spef.py``)
      - a copy of the flow's SPEF of r20 cut at 50 MB (run r27)
      - ``cannot read '1'`` at line 1,854,000, exit 2
+   * - start of metal fix B1 (``make eco2``), revision B's DEF
+     - a copy of revision B's final DEF with the die's lower edge moved by
+       one unit
+     - ``sha256sum`` reports the copy ``FAILED``, exit 1, and the rule stops
+       with ``eco2: ... is not revision B's final DEF of run r29``
+   * - spares of metal fix B1 (``scripts/eco2_edit.py``), pick against the
+       settings
+     - a copy of ``flow/eco2.tcl`` without ``spare_g42_nor0``
+     - ``eco2: the spares picked (spare_g27_aoi0 ... spare_g42_nor0) are not
+       those of .../neg_settings.tcl``, exit 1
+   * - splice of metal fix B1 (``scripts/eco2_edit.py splice``)
+     - the scratch route's DEF with the wiring of ``eco2_read_ok`` taken out
+     - ``eco2_read_ok kept 0 added 0`` in ``splice.rpt`` and ``eco2: a routed
+       net gained no wiring or reaches a held layer``, exit 1
+   * - spare cells of metal fix B1 (``check-floorplan`` on ``build/eco2``)
+     - the fix's final database (run r31) and settings with
+       ``spare_g42_nor0`` left off ``eco_spares_used``
+     - ``floorplan spares: FAIL: 3 faults: spare_g42_nor0/A is on
+       u_regs._1083_, which no spare tie cell alone drives; ...``, exit 1
+   * - partial parasitics of metal fix B1 (``flow/eco2_final.tcl``)
+     - a final DEF spliced as for the fix's second sign-off run (r31), with
+       the router's copies of the anchor segments kept, which close loops
+       that the extractor cannot join
+     - ``eco2: 2 drivers with partial parasitics, see
+       .../final_annotation.rpt`` (``input5393/Y`` and ``u_regs._1838_/Y``),
+       exit 1
+   * - abstract of metal fix B1 (``scripts/compare_lef.py`` in
+       ``make eco2-views``)
+     - the fix's first abstract, whose pins came in another order (r31)
+     - ``compare_lef: build/eco2/views/mrc.lef differs from
+       build/eco1/views/mrc.lef``, exit 1

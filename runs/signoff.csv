@@ -55,3 +55,17 @@ mrc-eco1,setup_slack_ns,0.018209
 mrc-eco1,synth_cells,42536
 mrc-eco1,timed_endpoints,37757
 mrc-eco1,wire_length_um,649253
+mrc-eco2,bench_pass_cycles,18094
+mrc-eco2,cell_area_um2,7503.15
+mrc-eco2,core_area_um2,73522.5
+mrc-eco2,die_area_um2,75948.8
+mrc-eco2,excepted_endpoints,3738
+mrc-eco2,exceptions,16
+mrc-eco2,hold_slack_ns,0.011591
+mrc-eco2,max_delays_ns,0.909
+mrc-eco2,period_ns,0.909
+mrc-eco2,power_mw,144.925
+mrc-eco2,setup_slack_ns,0.015093
+mrc-eco2,synth_cells,45366
+mrc-eco2,timed_endpoints,37763
+mrc-eco2,wire_length_um,675269

@@ -1,4 +1,4 @@
-"""DEF text helpers for a metal-only change: net entries, their wiring and
+"""DEF text functions for a metal-only change: net entries, their wiring and
 their connections, and the special-net form that holds a net's wiring in a
 scratch routing session.
 
