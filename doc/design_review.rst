@@ -647,9 +647,9 @@ clock sinks, crossings and idle power, none of which change.
        changed net keeps its wiring and gains branches. The changed nets are
        routed in a scratch session with every other net held as special
        wiring, routed once on trial before the masks are claimed, and
-       spliced into the patched DEF. As built, cuts are made on M1 to M3
-       alone (the D-pin and output-buffer stubs and the tie-net drops to
-       lifted pins), and a net that gains pins is routed as a branch to a
+       spliced into the patched DEF. As built, the cuts stay on M1 to M4
+       (the D-pin and output-buffer stubs and the tie-net drops to lifted
+       pins) and reach no layer above, and a net that gains pins is routed as a branch to a
        block pin drawn over one of its own M2 to M4 segments near the new
        pins. All added wiring is on M1 to M4 and V1 to V3.
      - Sign-off frozen of ``mrc-eco2`` in run r31, holding the base layers,

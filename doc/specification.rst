@@ -917,8 +917,10 @@ The fix changes 24 nets: 11 new nets, 10 reused or old-driver nets that gain
 branches, and 3 spare tie nets that are only cut. A net routed afresh would
 lose any segment it has on M5 to M7, and the router, left to itself, also
 moves neighbouring wires and the ``core_clk`` trunk on M6 and M7. We therefore
-keep all the wiring of every changed net and cut only on M1 to M3, at the
-D-pin and output-buffer stubs and at the tie-net drops to the lifted pins.
+keep the wiring of every changed net, and cut only the stub that served a
+moved pin, back to the nearest branch or long segment: the D-pin stubs on
+M2 and M3, the output-buffer stubs on M1 to M4 with the M4 segment kept,
+and the tie-net drops to the lifted pins. No cut reaches M5 or above.
 
 The changed nets are routed in a scratch layout in which every other net is
 held as special wiring. A net that gains pins is routed as a branch to a
