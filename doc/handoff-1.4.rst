@@ -39,7 +39,11 @@ moved and resized against 0, and
 ``make check-final``, ``make idle-ratio``, the scan shift simulation of every
 chain, the reset simulation, the floorplan rules with the used spares and
 ``make eco2-views`` with the LEF compared against release 1.1's gave
-a pass on each. The release run of release 1.4 is recorded as run r32.
+a pass on each. The release run r32
+(``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+471b542) ended SIGNOFF PASS with the release bars for all five
+configurations, with the final DEFs of r14, r17, r20, r29 and r31 rebuilt
+byte for byte.
 
 The thinnest margins are hold at FF, +11.6 ps in both modes on revision B's own paths (37.9 and 27.5 ps on the new paths in func and shift),
 and setup at SS, +15.1 ps in func and +665.0 ps in shift. The

@@ -697,6 +697,8 @@ We closed:
   each seen to fail on release 1.3's RTL, and CI running the fix's design
   and bench checks.
 
+Release 1.4 was released by run r32 on commit 471b542.
+
 These stay open for release 1.4:
 
 - The nets to reuse are found by random simulation of the netlist, and only

@@ -386,5 +386,18 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 50,169
      - 7,503
 
+   * - `r32 <r32-release.rst>`_
+     - 471b542
+     - release run of all five configurations: SIGNOFF PASS each with the
+       release bars, final DEFs of r14, r17, r20, r29 and r31 byte for byte
+     - +15.1 (revision B and the fix), +17.4 (grade), +18.2 (1.0, 1.1)
+     - 0
+     - +15.1
+     - +11.6 ps (revision B and the fix), +14.1, +12.8 and +13.4 ps
+     - 0
+     - 0 (beyond stock rules)
+     - 50,169, 54,362, 50,201 and 50,583
+     - 7,503, 7,746, 7,320 and 7,385
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
