@@ -237,8 +237,9 @@ so the netlist, the timing models, the SPEF, the SDC's reference pins and
 the scan chains are the grade's own. The figures below come from ``make
 1g1-views``, ``make check-final`` and ``make idle-ratio`` on the grade's
 layout of run r20 (commit 0cf2375), whose views are in
-``build/1g1/views/``. The grade is not signed off: the sign-off run r20
-ended SIGNOFF OPEN on the locked testbench alone (Known weaknesses, below).
+``build/1g1/views/``. The sign-off run r20 ended SIGNOFF OPEN on the
+locked testbench alone. Its root-gate checks were corrected in run r22, and
+the release run r25 signed the grade off.
 
 - Period and bounds. The SDC of both modes (``mrc_func.sdc`` and
   ``mrc_shift.sdc`` of ``make 1g1-views``, written from
@@ -934,35 +935,50 @@ The shift SDC is read at SS alone, where its reference pins were chosen.
 Known weaknesses
 ----------------
 
-- The thinnest margins are hold at FF, +12.8 ps in both modes, and setup at
-  SS, +18.2 ps in func (r14). A parent that times the block from the netlist,
-  each corner's SPEF and ``mrc_func.sdc`` sees setup +11.7 ps at SS, 6.5 ps
-  less than sign-off, and hold +15.7 ps at FF, 2.9 ps more.
-- The timing models read up to 5.8 ps more slack than the block on the
-  decoder link, up to 34.3 ps at ``hrdata`` and 102.4 to 268.5 ps at the two
-  reset pins (r14). Release 1.1's models read up to 5.9 and 34.5 ps.
-- The IR figure takes every M7 strap as fed along its length. An SoC grid that
-  feeds the straps only where its M8 straps cross them drops more, and its
-  drop counts against the chip's limit.
-- Timing through the SRAM macros, the power and the IR drop rest on the
-  macros' typical-only views and are estimates.
-- The timing models hold mode func only. Shift is timed from the netlist, its
-  SPEF and ``mrc_shift.sdc``.
-- The rx root gate held open raises the idle ratio only from 2.96% to 4.76%
-  (build of r07's flow), so no check catches that fault.
-- The 1.1 GHz grade is not signed off. Release 1.1's testbench, locked for
-  the grade, fails its two root-gate wake checks at 0.909 ns on release
-  1.1's unchanged RTL, since its cycle counts from an AHB address phase move
-  by a cycle with the ``hclk`` phase when the ratio of the clocks is not
-  whole (runs r19 and r20). Coverage, the mutant draw and the gate-level runs
-  of that test cannot be judged while it fails.
-- The grade's thinnest margins are hold at FF, +14.1 ps, and setup at SS,
-  +17.4 ps in func (r20). Its ``core_clk`` skew at SS is 67.3 ps against the
-  80 ps limit, where release 1.1 had 35.3 ps, because the grade's tree spends
-  skew on setup.
-- The grade's port budgets count from a ``core_clk`` arrival about 30 ps
-  earlier than release 1.1's, so a parent balanced to release 1.1 must move
-  its tree, or lose that much on the decoder link.
+Release 1.4 is the current release. Each item names the release it concerns
+and the run its figure comes from.
+
+- The thinnest margins of release 1.4 are hold at FF, +11.6 ps in both
+  modes, and setup at SS, +15.1 ps in func (sign-off of run r31, repeated by
+  the release run r32). They lie on paths of revision B and equal those of
+  release 1.3 (run r29). Revision B keeps less over the +10 ps goals than
+  the grade of release 1.2, which had +14.1 ps of hold and +17.4 ps of setup
+  (run r20), as its hold margins were set from measured gaps.
+- In releases 1.0 to 1.2, a parent that timed the netlist with the SPEF of
+  the views saw less setup slack at SS than the sign-off. For release 1.0
+  that was +11.7 ps against +18.2 ps (layout of run r14). From release 1.3
+  the SPEF of the views comes from the same extraction as the sign-off
+  (runs r28 and r29). Read back from the views of release 1.4, setup at SS
+  is +15.0 ps and hold at FF +11.6 ps (layout of run r31).
+- The timing models do not match the block exactly. For release 1.3 (views
+  of the layout of run r29), the setup slack of a model minus that of the
+  block lies between -5.6 and +40.2 ps at SS over the 122 timed ports. At
+  the two reset pins the models keep only the bound from the pin to the
+  edge of the block, and they read the wire inside as slack, up to 262.3 ps
+  at ``core_rst_n`` and 159.8 ps at ``rx_rst_n`` at SS. The models of
+  release 1.4 differ from those of release 1.3 only at the AHB port, by up
+  to +92.8 ps on the setup of ``haddr[1]`` at SS (views of the layout of run
+  r31). These notes give no comparison of the release 1.4 models with the
+  block.
+- In all releases the IR figure takes each M7 strap as fed along its
+  length. For release 1.4 it is 0.57% on VSS (estimate, run r31). An SoC
+  grid that feeds the straps only where its M8 straps cross them drops more,
+  and that drop counts against the limit of the chip.
+- In all releases, timing through the SRAM macros, the power and the IR
+  drop rest on the typical-only views of the macros and are estimates.
+  Release 1.4 draws 144.9 mW on the workload at TT (estimate, run r31).
+- The timing models of all releases hold mode func only. Shift is timed
+  from the netlist, its SPEF and ``mrc_shift.sdc``.
+- The rx root gate is the same in all releases, and a fault that holds it
+  open shows only in idle power. On the build of r07's flow, before release
+  1.0, a copy with the gate held open gave an idle ratio of 4.76%, under the
+  15% limit, so no check catches that fault. No later release was measured
+  with the gate held open.
+- The port budgets of release 1.2 count from a ``core_clk`` arrival about
+  30 ps earlier at SS than that of release 1.1 (views of the layout of run
+  r20). A parent balanced to release 1.1 must move its tree for the grade,
+  or lose that much on the decoder link. Releases 1.3 and 1.4 have the tree
+  of revision B, and their reference arrivals are not given in these notes.
 
 Firmware sequence
 -----------------

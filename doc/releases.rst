@@ -678,6 +678,18 @@ level. The RTL change is two lines of the register file in
 ``eco/eco2.patch``, and the fix is written from the next-state equations of
 both response flops and ``hrdata[1:0]``.
 
+.. image:: images/mrc_eco2_region.png
+   :width: 250
+   :alt: The region of metal fix B1 with the used spare cells in red and the
+         new wiring on M3 (purple) and M4 (orange)
+
+The picture is the region of the revision B layout that the fix changed,
+drawn by ``make eco2-picture`` from the final DEF of run r31. The cells of
+revision B are grey, the spare cells used by the fix are red, and the other
+spare groups are outlined. The wiring added by the fix is coloured by layer,
+M2 green, M3 purple and M4 orange, and is drawn wider than it is so that it
+shows.
+
 We closed:
 
 - The netlist edit with 12 spare cells from groups g27, g42 and g32, on five
