@@ -106,6 +106,7 @@ include flow/grade_1g1.mk
 include flow/grade_1g1b.mk
 include eco/eco2.mk
 include flow/eco2.mk
+include flow/tall.mk
 
 $(BUILD)/%.hash: FORCE
 	@mkdir -p $(@D) $(BUILD)/logs $(BUILD)/reports
@@ -152,7 +153,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.hash
 
 $(BUILD)/%.odb: $(BUILD)/%.hash
 	@echo "$*: running flow/$*.tcl"
-	@$(call run_layout,flow/$*.tcl) > $(BUILD)/logs/$*.log 2>&1 || { tail -30 $(BUILD)/logs/$*.log; exit 1; }
+	@FLOW_LOAD=$(load_$*) $(call run_layout,flow/$*.tcl) > $(BUILD)/logs/$*.log 2>&1 || { tail -30 $(BUILD)/logs/$*.log; exit 1; }
 
 $(BUILD)/final.gds: $(BUILD)/gds.hash
 	@echo "gds: merging the cell layouts into final.def"

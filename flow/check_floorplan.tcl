@@ -27,19 +27,42 @@ set die_mid_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set die_mid_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 
 # OUTLINE
+# The wide outline is judged by its core's aspect, the tall slot by its die,
+# which fixed_die sets.
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
-set ratio [expr {$core_width / $core_height}]
 set faults {}
-if {abs($ratio - $aspect) > 0.02} {
-  lappend faults [format "core %.1f x %.1f um is %.3f:1, not %.2f:1" $core_width $core_height $ratio $aspect]
+if {$floorplan_arrangement eq "tall"} {
+  set slot_ratio {1.57 1.63}
+  set slot_area 76000.0
+  lassign $slot_ratio lowest highest
+  set die_width [microns [$die dx]]
+  set die_height [microns [$die dy]]
+  set ratio [expr {$die_height / $die_width}]
+  set die_area [expr {$die_width * $die_height}]
+  if {$ratio < $lowest || $ratio > $highest} {
+    lappend faults [format "die %.3f x %.3f um is %.3f times as high as wide, not %.2f to %.2f" \
+      $die_width $die_height $ratio $lowest $highest]
+  }
+  if {$die_area > $slot_area} {
+    lappend faults [format "die area %.0f um2 is over %.0f um2" $die_area $slot_area]
+  }
+  verdict outline $faults [format "die %.3f x %.3f um, %.3f times as high as wide, %.0f um2" \
+    $die_width $die_height $ratio $die_area]
+} else {
+  set ratio [expr {$core_width / $core_height}]
+  if {abs($ratio - $aspect) > 0.02} {
+    lappend faults [format "core %.1f x %.1f um is %.3f:1, not %.2f:1" $core_width $core_height $ratio $aspect]
+  }
+  verdict outline $faults [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
 }
-verdict outline $faults [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
 
 # UTILIZATION
 # Starting utilization counts cells and macros over the core in the
 # floorplan database, before the flow adds taps, buffers or repair cells.
-if {$stage eq "floorplan"} {
+# The tall arrangement's pins stage adds no cells, and its checks start
+# there.
+if {$stage eq "floorplan" || ($floorplan_arrangement eq "tall" && $stage eq "pins")} {
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -73,12 +96,49 @@ if {$stage eq "floorplan"} {
   }
 }
 
+# BAND
+# The widest gap in x between macro columns
+if {$floorplan_arrangement eq "tall"} {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax]]
+  }
+  set band_lx ""
+  set band_ux ""
+  set reach ""
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$reach ne "" && $low > $reach && ($band_lx eq "" || $low - $reach > $band_ux - $band_lx)} {
+      set band_lx $reach
+      set band_ux $low
+    }
+    set reach [expr {$reach eq "" ? $high : max($reach, $high)}]
+  }
+  set band_text [expr {$band_lx eq "" ? "no band" : [format "the band %.3f to %.3f um" [microns $band_lx] [microns $band_ux]]}]
+
+  # Receive and decoder pins start from the die's centre line, and the core
+  # root gate stands by the band's centre line and mid-height, each to
+  # within this many um.
+  set middle_reach 3.0
+}
+
 # PIN SIDES
-set sides {
-  west  {rx_*}
-  north {h* irq}
-  east  {dec_*}
-  south {core_clk core_rst_n scan_* test_mode}
+if {$floorplan_arrangement eq "tall"} {
+  set sides {
+    south {rx_*}
+    north {dec_*}
+    west  {h* irq}
+    east  {core_clk core_rst_n scan_clk scan_en test_mode {scan_in\[*\]} {scan_out\[*\]}}
+  }
+} else {
+  set sides {
+    west  {rx_*}
+    north {h* irq}
+    east  {dec_*}
+    south {core_clk core_rst_n scan_* test_mode}
+  }
 }
 proc pin_side {bterm} {
   global die
@@ -110,12 +170,57 @@ foreach bterm [$block getBTerms] {
     lappend faults "$name on the $found edge, not $wanted"
   }
 }
-verdict pin_sides $faults "$counted signal pins on their planned edges"
+if {$floorplan_arrangement eq "tall"} {
+  # Receive and decoder over the band, from the centre line
+  set group_spans {}
+  foreach pattern {rx_* dec_*} {
+    set low ""
+    set high ""
+    foreach bterm [$block getBTerms] {
+      set pin [lindex [$bterm getBPins] 0]
+      if {![string match $pattern [$bterm getName]] || $pin eq ""} { continue }
+      set box [$pin getBBox]
+      if {$band_lx eq "" || [$box xMin] < $band_lx || [$box xMax] > $band_ux} {
+        lappend faults [format "%s at %.3f um is not over %s" [$bterm getName] [microns [$box xMin]] $band_text]
+      }
+      if {$low eq "" || [$box xMin] < $low} { set low [$box xMin] }
+      if {$high eq "" || [$box xMax] > $high} { set high [$box xMax] }
+    }
+    if {$low eq ""} {
+      lappend faults "no $pattern pin is placed"
+      continue
+    }
+    set offset [microns [expr {$low - $die_mid_x}]]
+    if {abs($offset) > $middle_reach} {
+      lappend faults [format "%s pins start at %.3f um, %.3f um from the centre line at %.3f um" \
+        $pattern [microns $low] $offset [microns $die_mid_x]]
+    }
+    lappend group_spans [format "%s %.3f to %.3f um" $pattern [microns $low] [microns $high]]
+  }
+
+  # core_clk at mid-height
+  set clock_offset ""
+  set pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+  if {$pin eq ""} {
+    lappend faults "core_clk has no pin"
+  } else {
+    set box [$pin getBBox]
+    set clock_offset [microns [expr {([$box yMin] + [$box yMax]) / 2.0 - $die_mid_y}]]
+    if {abs($clock_offset) > 1.0} {
+      lappend faults [format "core_clk is %.3f um from mid-height at %.3f um" $clock_offset [microns $die_mid_y]]
+    }
+  }
+  verdict pin_sides $faults [format "%d signal pins on their planned edges, %s, over %s and within %.1f um of the centre line at %.3f um, core_clk %.3f um from mid-height" \
+    $counted [join $group_spans " and "] $band_text $middle_reach [microns $die_mid_x] [expr {$clock_offset eq "" ? 0.0 : $clock_offset}]]
+} else {
+  verdict pin_sides $faults "$counted signal pins on their planned edges"
+}
 
 # MACRO ORIENTATION
 # Every macro's clock pin must point to the middle band, and its signal pins
 # must face a channel at least min_channel wide, not another macro's back. A
-# macro on the core edge with its pins toward the edge counts as open.
+# macro on the core edge with its pins toward the edge counts as open. The
+# tall arrangement's columns have a rule of their own.
 set faults {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -125,42 +230,230 @@ proc pin_center {inst pin} {
   set box [[$inst findITerm $pin] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-foreach inst $macros {
-  set box [$inst getBBox]
-  set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  lassign [pin_center $inst clk] clock_x clock_y
-  if {$middle_y < $die_mid_y && $clock_y < $middle_y} {
-    lappend faults "[$inst getName] ([$inst getOrient]) has its clock pin away from the middle band"
+if {$floorplan_arrangement eq "tall"} {
+  # Upright columns
+  # Each macro stands upright with its clock pin toward mid-height and its
+  # signal pins on a channel of at least tall_channel or on the band. Its
+  # back may stand on the core edge or on another macro's back across
+  # back_gap.
+  proc side_gap {inst side} {
+    global macros core
+    set box [$inst getBBox]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {$side eq "west"} {
+      set gap [expr {[$box xMin] - [$core xMin]}]
+    } else {
+      set gap [expr {[$core xMax] - [$box xMax]}]
+    }
+    set neighbour ""
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} { continue }
+      set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2.0}]
+      if {$side eq "west" && $other_x < $middle_x && [$box xMin] - [$other_box xMax] < $gap} {
+        set gap [expr {[$box xMin] - [$other_box xMax]}]
+        set neighbour $other
+      }
+      if {$side eq "east" && $other_x > $middle_x && [$other_box xMin] - [$box xMax] < $gap} {
+        set gap [expr {[$other_box xMin] - [$box xMax]}]
+        set neighbour $other
+      }
+    }
+    return [list $gap $neighbour]
   }
-  if {$middle_y > $die_mid_y && $clock_y > $middle_y} {
-    lappend faults "[$inst getName] ([$inst getOrient]) has its clock pin away from the middle band"
+  set channel_gap [expr {round($tall_channel * $dbu)}]
+  set back_space [expr {round($back_gap * $dbu)}]
+  set narrowest ""
+  set closest ""
+  foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY MX R180}} {
+      lappend faults "$name is turned $orient, not upright"
+      continue
+    }
+    set box [$inst getBBox]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lassign [pin_center $inst clk] clock_x clock_y
+    if {($middle_y < $die_mid_y && $clock_y < $middle_y) || ($middle_y > $die_mid_y && $clock_y > $middle_y)} {
+      lappend faults "$name ($orient) has its clock pin away from mid-height"
+    }
+    lassign [pin_center $inst we_in] pin_x pin_y
+    set front [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
+    set back [expr {$front eq "west" ? "east" : "west"}]
+    lassign [side_gap $inst $front] gap neighbour
+    if {$gap < $channel_gap} {
+      lappend faults [format "%s (%s) has its pins on a %.3f um gap" $name $orient [microns $gap]]
+    }
+    if {$narrowest eq "" || $gap < $narrowest} { set narrowest $gap }
+    lassign [side_gap $inst $back] gap neighbour
+    if {$neighbour ne "" && $gap < $back_space} {
+      lappend faults [format "%s (%s) stands %.3f um from %s at its back" $name $orient [microns $gap] [$neighbour getName]]
+    }
+    if {$neighbour ne "" && $gap < $channel_gap && ($closest eq "" || $gap < $closest)} { set closest $gap }
   }
+  if {$narrowest eq ""} {
+    lappend faults "no upright macro"
+    set narrowest 0
+  }
+  set backs [expr {$closest eq "" ? "no macros back to back" : [format "backs %.3f um apart or more" [microns $closest]]}]
+  verdict macro_orientation $faults [format "%d macros upright, clock pins toward mid-height, signal pins on gaps of %.3f um or more, %s" \
+    [llength $macros] [microns $narrowest] $backs]
+} else {
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lassign [pin_center $inst clk] clock_x clock_y
+    if {$middle_y < $die_mid_y && $clock_y < $middle_y} {
+      lappend faults "[$inst getName] ([$inst getOrient]) has its clock pin away from the middle band"
+    }
+    if {$middle_y > $die_mid_y && $clock_y > $middle_y} {
+      lappend faults "[$inst getName] ([$inst getOrient]) has its clock pin away from the middle band"
+    }
+  }
+  set min_gap [expr {round($min_channel * $dbu)}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lassign [pin_center $inst we_in] pin_x pin_y
+    set facing [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
+    if {$facing eq "west"} {
+      set gap [expr {[$box xMin] - [$core xMin]}]
+    } else {
+      set gap [expr {[$core xMax] - [$box xMax]}]
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} { continue }
+      if {$facing eq "west" && [$other_box xMax] <= [$box xMin]} {
+        set gap [expr {min($gap, [$box xMin] - [$other_box xMax])}]
+      }
+      if {$facing eq "east" && [$other_box xMin] >= [$box xMax]} {
+        set gap [expr {min($gap, [$other_box xMin] - [$box xMax])}]
+      }
+    }
+    if {$gap > 0 && $gap < $min_gap} {
+      lappend faults [format "%s has its pins on a %.2f um gap" [$inst getName] [microns $gap]]
+    }
+  }
+  verdict macro_orientation $faults "[llength $macros] macros, clock pins toward the middle band, signal pins on channels"
 }
-set min_gap [expr {round($min_channel * $dbu)}]
-foreach inst $macros {
-  set box [$inst getBBox]
-  lassign [pin_center $inst we_in] pin_x pin_y
-  set facing [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
-  if {$facing eq "west"} {
-    set gap [expr {[$box xMin] - [$core xMin]}]
+
+# ROOT GATE
+# Design review T2. The core root gate stands on a row of the band, by the
+# band's centre line and mid-height, and is held there.
+if {$floorplan_arrangement eq "tall"} {
+  set faults {}
+  set gate [$block findInst $core_root_gate]
+  set text ""
+  if {$gate eq "NULL"} {
+    lappend faults "no instance $core_root_gate"
+  } elseif {![$gate isPlaced]} {
+    lappend faults "$core_root_gate is not placed"
   } else {
-    set gap [expr {[$core xMax] - [$box xMax]}]
-  }
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {$other eq $inst || [$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} { continue }
-    if {$facing eq "west" && [$other_box xMax] <= [$box xMin]} {
-      set gap [expr {min($gap, [$box xMin] - [$other_box xMax])}]
+    set box [$gate getBBox]
+    set gate_row ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set origin [lindex [$row getOrigin] 0]
+      if {[$row_box yMin] == [$box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] &&
+          ([$box xMin] - $origin) % [$row getSpacing] == 0 && [$gate getOrient] eq [$row getOrient]} {
+        set gate_row [$row getName]
+      }
     }
-    if {$facing eq "east" && [$other_box xMin] >= [$box xMax]} {
-      set gap [expr {min($gap, [$other_box xMin] - [$box xMax])}]
+    if {$gate_row eq ""} {
+      lappend faults [format "%s at %.3f %.3f um (%s) is not on a row site" $core_root_gate [microns [$box xMin]] [microns [$box yMin]] [$gate getOrient]]
     }
+    if {![$gate isFixed]} {
+      lappend faults "$core_root_gate is [$gate getPlacementStatus], not fixed"
+    }
+    set offset_x 0.0
+    if {$band_lx eq "" || [$box xMin] < $band_lx || [$box xMax] > $band_ux} {
+      lappend faults [format "%s at %.3f to %.3f um is not inside %s" $core_root_gate [microns [$box xMin]] [microns [$box xMax]] $band_text]
+    } else {
+      set offset_x [microns [expr {([$box xMin] + [$box xMax] - $band_lx - $band_ux) / 2.0}]]
+    }
+    set offset_y [microns [expr {([$box yMin] + [$box yMax]) / 2.0 - $die_mid_y}]]
+    if {abs($offset_x) > $middle_reach} {
+      lappend faults [format "%s is %.3f um from the band's centre line" $core_root_gate $offset_x]
+    }
+    if {abs($offset_y) > $middle_reach} {
+      lappend faults [format "%s is %.3f um from mid-height" $core_root_gate $offset_y]
+    }
+    set text [format "%s on %s at %.3f %.3f um, %s, %.3f um from the band's centre line and %.3f um from mid-height" \
+      $core_root_gate $gate_row [microns [$box xMin]] [microns [$box yMin]] [$gate getPlacementStatus] $offset_x $offset_y]
   }
-  if {$gap > 0 && $gap < $min_gap} {
-    lappend faults [format "%s has its pins on a %.2f um gap" [$inst getName] [microns $gap]]
-  }
+  verdict root_gate $faults $text
 }
-verdict macro_orientation $faults "[llength $macros] macros, clock pins toward the middle band, signal pins on channels"
+
+# CHANNEL ROWS
+# Design review T4. Each bank's region fills its channel between the halos,
+# and every row line of the region has one row across it, at least
+# row_min_width wide. A row is across when it reaches both sides to within
+# a site, since the rows keep to the site grid and the regions do not.
+if {$floorplan_arrangement eq "tall"} {
+  set faults {}
+  set channels {}
+  set rows [$block getRows]
+  set row_height [expr {[llength $rows] > 0 ? [[[lindex $rows 0] getBBox] dy] : 0}]
+  set row_floor [expr {round($row_min_width * $dbu)}]
+  foreach bank [lsort -integer [dict values $tall_banks]] {
+    set region ""
+    foreach candidate [$block getRegions] {
+      if {[$candidate getName] eq "bank$bank"} { set region $candidate }
+    }
+    if {$region eq "" || [llength [$region getBoundaries]] != 1 || $row_height == 0} {
+      lappend faults "no region bank$bank of one box over rows"
+      continue
+    }
+    set area [lindex [$region getBoundaries] 0]
+
+    # Channel edges
+    set west ""
+    set east ""
+    foreach inst $macros {
+      set box [$inst getBBox]
+      if {[$box xMax] <= [$area xMin] && ($west eq "" || [$box xMax] > $west)} { set west [$box xMax] }
+      if {[$box xMin] >= [$area xMax] && ($east eq "" || [$box xMin] < $east)} { set east [$box xMin] }
+    }
+    if {$west eq "" || $east eq ""} {
+      lappend faults "region bank$bank has no macro column on each side"
+      continue
+    }
+
+    # Rows across
+    set lines [dict create]
+    set narrowest ""
+    foreach row $rows {
+      set box [$row getBBox]
+      if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMin] < [$area yMin] || [$box yMax] > [$area yMax]} { continue }
+      set site [$row getSpacing]
+      if {[$box dx] < $row_floor} {
+        lappend faults [format "row %s in the channel of bank %d is %.3f um wide" [$row getName] $bank [microns [$box dx]]]
+      }
+      if {[$box xMin] > [$area xMin] + $site || [$box xMax] < [$area xMax] - $site} {
+        lappend faults [format "row %s covers %.3f to %.3f um of the channel of bank %d, %.3f to %.3f um" [$row getName] \
+          [microns [$box xMin]] [microns [$box xMax]] $bank [microns [$area xMin]] [microns [$area xMax]]]
+        continue
+      }
+      dict set lines [$box yMin] 1
+      if {$narrowest eq "" || [$box dx] < $narrowest} { set narrowest [$box dx] }
+    }
+    set missing {}
+    set line_count 0
+    for {set y [$area yMin]} {$y + $row_height <= [$area yMax]} {incr y $row_height} {
+      incr line_count
+      if {![dict exists $lines $y]} { lappend missing [format %.3f [microns $y]] }
+    }
+    if {[llength $missing] > 0} {
+      lappend faults [format "the channel of bank %d has no row across it on %d of %d row lines, at y %s um" \
+        $bank [llength $missing] $line_count [join [lrange $missing 0 4] ", "]]
+    }
+    if {$narrowest ne ""} {
+      lappend channels [format "bank %d channel %.3f um with rows of %.3f um on %d lines" $bank [microns [expr {$east - $west}]] [microns $narrowest] [dict size $lines]]
+    }
+  }
+  verdict channel_rows $faults "[join $channels {, }], at least $row_min_width um"
+}
 
 # KEEP-OUTS
 # No row may enter a macro's halo, and once the cells are legalized no cell
@@ -202,8 +495,13 @@ verdict keep_outs $faults [format $scope $macro_halo]
 # cells of spare_group and its tie cells, fixed on free row sites; every
 # input is on a net driven by a tie cell of the spares, every output is
 # open, no spare flop is a scan flop, and every row lies within spare_reach
-# of a group.
-if {$spare_pattern ne ""} {
+# of a group. The tall arrangement places its spares in the spare_cells
+# stage, after the pins and the grid.
+set before_spares [expr {$floorplan_arrangement eq "tall" && $stage in {floorplan pins pdn}}]
+if {$spare_pattern ne "" && $before_spares} {
+  puts "floorplan spares: not judged at stage $stage, which comes before the spare_cells stage"
+}
+if {$spare_pattern ne "" && !$before_spares} {
   source [file join [file dirname [info script]] spares.tcl]
   set faults {}
   set groups [spare_groups_in $block]
@@ -268,7 +566,9 @@ if {$spare_pattern ne ""} {
   foreach blockage [$block getBlockages] {
     lappend keep_out [list "a placement blockage" [$blockage getBBox]]
   }
+  # With spare_in_regions, a group may stand in a region and joins its cells.
   foreach region [$block getRegions] {
+    if {$spare_in_regions} { continue }
     foreach box [$region getBoundaries] {
       lappend keep_out [list "region [$region getName]" $box]
     }
@@ -414,8 +714,9 @@ if {$spare_pattern ne ""} {
     [dict size $groups] [llength $spares] [expr {100.0 * [llength $spares] / max($cells, 1)}] $cells $used_count $reach]
 }
 
-# The remaining rules need stitched chains.
-if {$stage eq "floorplan"} {
+# The remaining rules need stitched chains, which the global placement
+# makes.
+if {$stage in {floorplan pins pdn spare_cells}} {
   if {$failures > 0} {
     puts "floorplan rules: $failures failed"
     exit 1

@@ -83,7 +83,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 60
 set insertion_limit 350
 set skew_limit     80
+set clock_root_masters {}                  ;# instance and master pairs for the clock roots, empty to keep synthesis's
+set macro_clock_hang 1                      ;# 1 hangs the macro clock pins on the register tree after it is built
 set macro_repeat_distance 40.0             ;# um from the leaf net, beyond which a macro clock gets a repeater
+set macro_driver_clearance ""               ;# um from the macro's pin edge to its clock driver, empty to leave it to legalization
 
 # RECEIVE LANES
 set lane_cell      BUFx4_ASAP7_75t_SL
@@ -122,6 +125,13 @@ set eco_electrical_margin 5                 ;# percent of the slew and capacitan
 # Fill must match the threshold implant beside it, so both flavours are given.
 set fill_cells     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# ARRANGEMENT
+# floorplan_arrangement: wide for releases 1.0 to 1.4 (macros in rows along
+# the north and south edges); tall for derivative T (columns along the west
+# and east edges, flow/floorplan_tall.tcl), whose pins, scan flops and spare
+# cells then have stages of their own.
+set floorplan_arrangement wide
+
 # REVISION B SETTINGS
 # Set by revision B of the grade (flow/grade_1g1b.tcl). Each default keeps
 # the earlier builds as they were and binds nothing.
@@ -149,6 +159,9 @@ set spare_grid 0
 # spare_tie_cell the tie cell that holds their inputs.
 set spare_group {}
 set spare_tie_cell ""
+# spare_in_regions: with 1, spare groups may stand in regions, whose cells
+# they join; with 0 they keep out of them.
+set spare_in_regions 0
 # spare_groups: the floorplan rule's fewest and most groups, and
 # spare_reach the greatest distance (um) from a row to a group; empty for
 # no bound.

@@ -12,9 +12,10 @@ set_wire_rc -clock -layer M5
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off before the tree is
 # built and hung on the register tree afterwards.
+# With macro_clock_hang 0 they stay on the tree as sinks.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
+  if {!$macro_clock_hang || ![[$inst getMaster] isBlock]} { continue }
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   if {$net eq "NULL"} {
@@ -22,6 +23,18 @@ foreach inst [$block getInsts] {
   }
   lappend sram_clocks [list $inst [$net getName]]
   $pin disconnect
+}
+
+# ROOT CELLS
+# clock_root_masters may give the clock muxes and root gates stronger or
+# faster cells of the same function before the tree is built.
+foreach {name master_name} $clock_root_masters {
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "cts: cannot make $name a $master_name"
+  }
+  $inst swapMaster $master
 }
 
 # TREE
@@ -119,6 +132,18 @@ foreach entry $sram_clocks {
   set core [$block getCoreArea]
   foreach place $places {
     lassign $place x y
+    # With macro_driver_clearance, the driver beside the macro stands that
+    # far out from the macro's pin edge, on the rows of the channel that its
+    # pins face, and not wherever legalization takes it from the halo.
+    if {$macro_driver_clearance ne "" && $place eq [lindex $places end]} {
+      set box [$macro getBBox]
+      set clearance [expr {round($macro_driver_clearance * [$block getDbUnitsPerMicron])}]
+      if {abs($x - [$box xMax]) < abs($x - [$box xMin])} {
+        set x [expr {[$box xMax] + $clearance}]
+      } else {
+        set x [expr {[$box xMin] - $clearance - [$macro_driver getWidth]}]
+      }
+    }
     set name "sram_clock_${hung}_[lsearch -exact $places $place]"
     set driver [odb::dbInst_create $block $macro_driver $name]
     set output [odb::dbNet_create $block "${name}_net"]
@@ -149,6 +174,13 @@ set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# TRIAL TREE
+# The trial tree stage (flow/trial_tree.tcl) stops here and reports the
+# tree as built on the placement.
+if {[info exists trial_tree] && $trial_tree} {
+  return
+}
 
 # SCAN CHAINS
 # With scan_restitch, the chains are stitched again in the order of the

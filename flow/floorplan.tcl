@@ -117,17 +117,6 @@ set macro_width [expr {[$record_master getWidth] / double($dbu)}]
 set record_height [expr {[$record_master getHeight] / double($dbu)}]
 set decision_height [expr {[$decision_master getHeight] / double($dbu)}]
 
-# CHANNELS
-# The south row holds banks 0 and 2 in pairs whose pins face a shared channel
-# (3 channels and 3 back-to-back gaps a bank). What width is left over after
-# the macros, the center gap and the back-to-back gaps is shared by the six
-# channels.
-set channel [expr {($core_width - 14 * $macro_width - $center_gap_south - 6 * $back_gap) / 6.0}]
-set channel [expr {floor($channel / $site_width) * $site_width}]
-if {$channel < $min_channel} {
-  error "floorplan: channels of [format %.2f $channel] um, under $min_channel um"
-}
-
 # Macro pins are on M4, so each macro is moved by less than a track pitch
 # (down, or up from the core's lower edge) until its pins sit on the M4
 # tracks, and its x is put on the site grid.
@@ -157,56 +146,11 @@ proc place_sram {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# The pins of an unmirrored macro are on its west edge and its clock pin at
-# the top. Pairs alternate MY (pins east) and R0 (pins west) on the south row,
-# R180 and MX on the north row, so clock pins point to the middle band.
-proc place_row {insts x_start y west_orient east_orient step_gap} {
-  global macro_width channel back_gap
-  set x $x_start
-  set index 0
-  foreach inst $insts {
-    set orient [expr {$index % 2 == 0 ? $west_orient : $east_orient}]
-    place_sram $inst $x $y $orient
-    set gap [expr {$index % 2 == 0 ? $channel : $back_gap}]
-    set x [expr {$x + $step_gap * ($macro_width + $gap)}]
-    incr index
-  }
-}
-
-# SOUTH ROW
-# Bank 0 runs east from the west edge, and bank 2 west from the east edge, so
-# the last macro of each faces the center gap.
-set south_y $core_ly
-place_row [dict get $banks 0] $core_lx $south_y MY R0 1
-place_row [dict get $banks 2] [expr {$core_ux - $macro_width}] $south_y R0 MY -1
-
-# NORTH ROW
-set north_y [expr {$core_uy - $record_height}]
-place_row [dict get $banks 1] $core_lx $north_y R180 MX 1
-
-# Decision macros at the east end: the first faces the register file, the
-# other two share a channel.
-set decision_y [expr {$core_uy - $decision_height}]
-set x [expr {$core_ux - $macro_width}]
-place_sram [lindex $decisions 2] $x $decision_y MX
-set x [expr {$x - $channel - $macro_width}]
-place_sram [lindex $decisions 1] $x $decision_y R180
-set x [expr {$x - $back_gap - $macro_width}]
-place_sram [lindex $decisions 0] $x $decision_y MX
-
-# Center gaps between the banks, for the pins
-set south_gap_lx [expr {$core_lx + 7 * $macro_width + 3 * $channel + 3 * $back_gap}]
-set south_gap_ux [expr {$core_ux - 7 * $macro_width - 3 * $channel - 3 * $back_gap}]
-set north_gap_lx [expr {$core_lx + 7 * $macro_width + 3 * $channel + 3 * $back_gap}]
-set north_gap_ux $x
-
 # REGIONS
 # Cells that must stay near their macros or pins are held in regions. The
 # placer keeps other cells out of a region, so each is sized for its own
 # cells at a low density.
 set region_density 0.35
-set band_low [expr {$core_ly + $record_height + $macro_halo}]
-set band_high [expr {$core_uy - $record_height - $macro_halo}]
 
 proc cells_under {prefixes} {
   global dbu
@@ -254,35 +198,99 @@ proc bank_prefix {bank} {
   return [string range $prefix 0 [string last . $prefix]]
 }
 
-# Receive side: DDR capture and the capture FIFO across the middle band at
-# the west edge, beside the receive pins, so the lanes and the rx tree stay
-# short.
-lassign [cells_under $receive_prefixes] members area
-set width [expr {ceil($area / $region_density / ($band_high - $band_low) / $site_width) * $site_width}]
-add_region receive $members $core_lx $band_low [expr {$core_lx + $width}] $band_high
-
-# Record banks: macro input registers, read mux and read register in a strip
-# of the middle band along the bank's macros, where its channels open, so the
-# macro wires stay short and clear of the center gaps.
-foreach {bank side} {0 south 2 south 1 north} {
-  lassign [cells_under [list [bank_prefix $bank]]] members area
-  set x_low ""
-  set x_high ""
-  foreach inst [dict get $banks $bank] {
-    set box [$inst getBBox]
-    if {$x_low eq "" || [$box xMin] < $x_low} { set x_low [$box xMin] }
-    if {$x_high eq "" || [$box xMax] > $x_high} { set x_high [$box xMax] }
+# ARRANGEMENT
+# The macros and regions of the wide outline, or of the tall one
+# (flow/floorplan_tall.tcl) where floorplan_arrangement says so.
+if {$floorplan_arrangement eq "tall"} {
+  source [file join [file dirname [info script]] floorplan_tall.tcl]
+} else {
+  # CHANNELS
+  # The south row holds banks 0 and 2 in pairs whose pins face a shared channel
+  # (3 channels and 3 back-to-back gaps a bank). What width is left over after
+  # the macros, the center gap and the back-to-back gaps is shared by the six
+  # channels.
+  set channel [expr {($core_width - 14 * $macro_width - $center_gap_south - 6 * $back_gap) / 6.0}]
+  set channel [expr {floor($channel / $site_width) * $site_width}]
+  if {$channel < $min_channel} {
+    error "floorplan: channels of [format %.2f $channel] um, under $min_channel um"
   }
-  set x_low [expr {max($x_low / double($dbu), $core_lx + $width)}]
-  set x_high [expr {$x_high / double($dbu)}]
-  set height [expr {ceil($area / $region_density / ($x_high - $x_low) / $row_height) * $row_height}]
-  if {$side eq "south"} {
-    add_region bank${bank} $members $x_low $band_low $x_high [expr {$band_low + $height}]
-  } else {
-    add_region bank${bank} $members $x_low [expr {$band_high - $height}] $x_high $band_high
+
+  # The pins of an unmirrored macro are on its west edge and its clock pin at
+  # the top. Pairs alternate MY (pins east) and R0 (pins west) on the south row,
+  # R180 and MX on the north row, so clock pins point to the middle band.
+  proc place_row {insts x_start y west_orient east_orient step_gap} {
+    global macro_width channel back_gap
+    set x $x_start
+    set index 0
+    foreach inst $insts {
+      set orient [expr {$index % 2 == 0 ? $west_orient : $east_orient}]
+      place_sram $inst $x $y $orient
+      set gap [expr {$index % 2 == 0 ? $channel : $back_gap}]
+      set x [expr {$x + $step_gap * ($macro_width + $gap)}]
+      incr index
+    }
+  }
+
+  # SOUTH ROW
+  # Bank 0 runs east from the west edge, and bank 2 west from the east edge, so
+  # the last macro of each faces the center gap.
+  set south_y $core_ly
+  place_row [dict get $banks 0] $core_lx $south_y MY R0 1
+  place_row [dict get $banks 2] [expr {$core_ux - $macro_width}] $south_y R0 MY -1
+
+  # NORTH ROW
+  set north_y [expr {$core_uy - $record_height}]
+  place_row [dict get $banks 1] $core_lx $north_y R180 MX 1
+
+  # Decision macros at the east end: the first faces the register file, the
+  # other two share a channel.
+  set decision_y [expr {$core_uy - $decision_height}]
+  set x [expr {$core_ux - $macro_width}]
+  place_sram [lindex $decisions 2] $x $decision_y MX
+  set x [expr {$x - $channel - $macro_width}]
+  place_sram [lindex $decisions 1] $x $decision_y R180
+  set x [expr {$x - $back_gap - $macro_width}]
+  place_sram [lindex $decisions 0] $x $decision_y MX
+
+  # Center gaps between the banks, for the pins
+  set south_gap_lx [expr {$core_lx + 7 * $macro_width + 3 * $channel + 3 * $back_gap}]
+  set south_gap_ux [expr {$core_ux - 7 * $macro_width - 3 * $channel - 3 * $back_gap}]
+  set north_gap_lx [expr {$core_lx + 7 * $macro_width + 3 * $channel + 3 * $back_gap}]
+  set north_gap_ux $x
+
+  set band_low [expr {$core_ly + $record_height + $macro_halo}]
+  set band_high [expr {$core_uy - $record_height - $macro_halo}]
+
+
+  # Receive side: DDR capture and the capture FIFO across the middle band at
+  # the west edge, beside the receive pins, so the lanes and the rx tree stay
+  # short.
+  lassign [cells_under $receive_prefixes] members area
+  set width [expr {ceil($area / $region_density / ($band_high - $band_low) / $site_width) * $site_width}]
+  add_region receive $members $core_lx $band_low [expr {$core_lx + $width}] $band_high
+
+  # Record banks: macro input registers, read mux and read register in a strip
+  # of the middle band along the bank's macros, where its channels open, so the
+  # macro wires stay short and clear of the center gaps.
+  foreach {bank side} {0 south 2 south 1 north} {
+    lassign [cells_under [list [bank_prefix $bank]]] members area
+    set x_low ""
+    set x_high ""
+    foreach inst [dict get $banks $bank] {
+      set box [$inst getBBox]
+      if {$x_low eq "" || [$box xMin] < $x_low} { set x_low [$box xMin] }
+      if {$x_high eq "" || [$box xMax] > $x_high} { set x_high [$box xMax] }
+    }
+    set x_low [expr {max($x_low / double($dbu), $core_lx + $width)}]
+    set x_high [expr {$x_high / double($dbu)}]
+    set height [expr {ceil($area / $region_density / ($x_high - $x_low) / $row_height) * $row_height}]
+    if {$side eq "south"} {
+      add_region bank${bank} $members $x_low $band_low $x_high [expr {$band_low + $height}]
+    } else {
+      add_region bank${bank} $members $x_low [expr {$band_high - $height}] $x_high $band_high
+    }
   }
 }
-
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance \
@@ -320,163 +328,118 @@ foreach inst $macros {
 }
 puts "floorplan: $blocked gaps between macros blocked"
 
-# PINS
-# Each interface sits on the edge of the units behind it: receive west, AHB
-# north between bank 1 and the decision macros, decoder east, core and test
-# south between banks 0 and 2.
-set band_ly [expr {$core_ly + $record_height}]
-set band_uy [expr {$core_uy - $record_height}]
-set pin_groups [list \
-  receive [get_ports rx_*]                         left:[format %.3f-%.3f $band_ly $band_uy] \
-  ahb     [concat [get_ports h*] [get_ports irq]]  top:[format %.3f-%.3f $north_gap_lx $north_gap_ux] \
-  decoder [get_ports dec_*]                        right:[format %.3f-%.3f $band_ly $band_uy] \
-  test    [get_ports {core_* scan_* test_mode}]    bottom:[format %.3f-%.3f $south_gap_lx $south_gap_ux]]
+# PINS, CLOCK ROOTS, SCAN FLOPS AND SPARE CELLS
+# The tall arrangement places these in stages of their own (flow/pins.tcl
+# and flow/spare_cells.tcl).
+if {$floorplan_arrangement ne "tall"} {
+  # PINS
+  # Each interface sits on the edge of the units behind it: receive west, AHB
+  # north between bank 1 and the decision macros, decoder east, core and test
+  # south between banks 0 and 2.
+  set band_ly [expr {$core_ly + $record_height}]
+  set band_uy [expr {$core_uy - $record_height}]
+  set pin_groups [list \
+    receive [get_ports rx_*]                         left:[format %.3f-%.3f $band_ly $band_uy] \
+    ahb     [concat [get_ports h*] [get_ports irq]]  top:[format %.3f-%.3f $north_gap_lx $north_gap_ux] \
+    decoder [get_ports dec_*]                        right:[format %.3f-%.3f $band_ly $band_uy] \
+    test    [get_ports {core_* scan_* test_mode}]    bottom:[format %.3f-%.3f $south_gap_lx $south_gap_ux]]
 
-set placed_ports 0
-foreach {group ports region} $pin_groups {
-  set_io_pin_constraint -pin_names $ports -region $region
-  incr placed_ports [llength $ports]
-}
-set all_ports [llength [all_inputs]]
-incr all_ports [llength [all_outputs]]
-if {$placed_ports != $all_ports} {
-  error "floorplan: $placed_ports of $all_ports ports belong to a pin group"
-}
+  set placed_ports 0
+  foreach {group ports region} $pin_groups {
+    set_io_pin_constraint -pin_names $ports -region $region
+    incr placed_ports [llength $ports]
+  }
+  set all_ports [llength [all_inputs]]
+  incr all_ports [llength [all_outputs]]
+  if {$placed_ports != $all_ports} {
+    error "floorplan: $placed_ports of $all_ports ports belong to a pin group"
+  }
 
-# A grade takes every signal pin of the release that it replaces as it was
-# drawn there (pin_reference, that release's final DEF): layer, box and
-# status, so that the pins and their order stay those of the parent's view.
-proc place_reference_pins {def} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set channel [open $def]
-  set text [read $channel]
-  close $channel
-  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]} {
-    error "floorplan: no units in $def"
-  }
-  set scale [expr {[$block getDbUnitsPerMicron] / double($def_units)}]
-  set start [string first "\nPINS " $text]
-  set end [string first "\nEND PINS" $text]
-  if {$start < 0 || $end < $start} {
-    error "floorplan: no PINS section in $def"
-  }
-  set placed 0
-  foreach entry [split [string range $text $start $end] ";"] {
-    if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]} { continue }
-    if {[regexp {USE (POWER|GROUND)} $entry]} { continue }
-    if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
-        ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> status x y]} {
-      error "floorplan: pin $name of $def is not one placed box in orientation N"
+  # A grade takes every signal pin of the release that it replaces as it was
+  # drawn there (pin_reference, that release's final DEF): layer, box and
+  # status, so that the pins and their order stay those of the parent's view.
+  proc place_reference_pins {def} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set channel [open $def]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_units]} {
+      error "floorplan: no units in $def"
     }
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      error "floorplan: pin $name of $def is no port of the design"
+    set scale [expr {[$block getDbUnitsPerMicron] / double($def_units)}]
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < $start} {
+      error "floorplan: no PINS section in $def"
     }
-    set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin [$tech findLayer $layer] \
-      [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
-      [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
-    $bpin setPlacementStatus $status
-    incr placed
-  }
-  set signal_ports 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} { continue }
-    incr signal_ports
-    if {[llength [$bterm getBPins]] != 1} {
-      error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins after $def"
+    set placed 0
+    foreach entry [split [string range $text $start $end] ";"] {
+      if {![regexp {^\s*- (\S+) \+ NET} $entry -> name]} { continue }
+      if {[regexp {USE (POWER|GROUND)} $entry]} { continue }
+      if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+          ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> status x y]} {
+        error "floorplan: pin $name of $def is not one placed box in orientation N"
+      }
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "floorplan: pin $name of $def is no port of the design"
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] \
+        [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+        [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+      $bpin setPlacementStatus $status
+      incr placed
     }
-  }
-  if {$placed != $signal_ports} {
-    error "floorplan: $placed pins in $def for $signal_ports signal ports"
-  }
-  puts "floorplan: $placed pins placed as in $def"
-}
-
-if {[info exists pin_reference]} {
-  place_reference_pins $pin_reference
-} else {
-  place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
-}
-
-# CLOCK ROOTS
-# The core mux and root gate sit at the die center, and the receive and AHB
-# muxes next to their clock pins, so each tree starts from a known trunk.
-# Each cell is put on the nearest free site of its row and held there.
-proc fix_cell_at {name x y} {
-  global dbu
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "floorplan: no instance $name"
-  }
-  set width [[$inst getMaster] getWidth]
-  set target_x [expr {round($x * $dbu)}]
-  set target_y [expr {round($y * $dbu)}]
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] > $target_x || [$box xMax] < $target_x + $width} { continue }
-    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $row]
-    }
-  }
-  if {$best eq ""} {
-    error "floorplan: no row under $name at $x $y"
-  }
-  set row [lindex $best 1]
-  set box [$row getBBox]
-  set site [$row getSpacing]
-  set column [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
-  while {$column + $width <= [$box xMax]} {
-    set free 1
-    foreach other [$block getInsts] {
-      if {$other eq $inst || ![$other isPlaced]} { continue }
-      set other_box [$other getBBox]
-      if {[$other_box xMin] < $column + $width && $column < [$other_box xMax] &&
-          [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
-        set free 0
-        break
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} { continue }
+      incr signal_ports
+      if {[llength [$bterm getBPins]] != 1} {
+        error "floorplan: port [$bterm getName] has [llength [$bterm getBPins]] pins after $def"
       }
     }
-    if {$free} { break }
-    incr column $site
+    if {$placed != $signal_ports} {
+      error "floorplan: $placed pins in $def for $signal_ports signal ports"
+    }
+    puts "floorplan: $placed pins placed as in $def"
   }
-  $inst setOrient [$row getOrient]
-  $inst setLocation $column [$box yMin]
-  $inst setPlacementStatus FIRM
-}
 
-proc pin_location {port} {
-  global dbu
-  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
+  if {[info exists pin_reference]} {
+    place_reference_pins $pin_reference
+  } else {
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+  }
 
-set inset 3.0
-set center_x [expr {($core_lx + $core_ux) / 2}]
-set center_y [expr {($core_ly + $core_uy) / 2}]
-fix_cell_at $core_clock_mux $center_x [expr {$center_y - $inset}]
-fix_cell_at $core_root_gate $center_x $center_y
-lassign [pin_location rx_clk] pin_x pin_y
-fix_cell_at $rx_clock_mux [expr {$core_lx + $inset}] $pin_y
-fix_cell_at $rx_root_gate [expr {$core_lx + 2 * $inset}] $pin_y
-lassign [pin_location hclk] pin_x pin_y
-fix_cell_at $host_clock_mux $pin_x [expr {$core_uy - $inset}]
+  # CLOCK ROOTS
+  # The core mux and root gate sit at the die center, and the receive and AHB
+  # muxes next to their clock pins, so each tree starts from a known trunk.
+  set inset 3.0
+  set center_x [expr {($core_lx + $core_ux) / 2}]
+  set center_y [expr {($core_ly + $core_uy) / 2}]
+  fix_cell_at $core_clock_mux $center_x [expr {$center_y - $inset}]
+  fix_cell_at $core_root_gate $center_x $center_y
+  lassign [pin_location rx_clk] pin_x pin_y
+  fix_cell_at $rx_clock_mux [expr {$core_lx + $inset}] $pin_y
+  fix_cell_at $rx_root_gate [expr {$core_lx + 2 * $inset}] $pin_y
+  lassign [pin_location hclk] pin_x pin_y
+  fix_cell_at $host_clock_mux $pin_x [expr {$core_uy - $inset}]
 
-# UNIT COUNTS
-report_units $build/reports/synth_units.rpt
+  # UNIT COUNTS
+  report_units $build/reports/synth_units.rpt
 
-# SCAN FLOPS
-swap_scan_flops
+  # SCAN FLOPS
+  swap_scan_flops
 
-# SPARE CELLS
-# Placed after the swap, so that no spare flop becomes a scan flop
-if {$spare_grid > 0} {
-  source [file join [file dirname [info script]] spares.tcl]
-  place_spare_cells $spare_grid
+  # SPARE CELLS
+  # Placed after the swap, so that no spare flop becomes a scan flop
+  if {$spare_grid > 0} {
+    source [file join [file dirname [info script]] spares.tcl]
+    place_spare_cells $spare_grid
+  }
+} else {
+  report_units $build/reports/synth_units.rpt
 }
 
 # REPORT
@@ -486,9 +449,15 @@ puts $report [format "macro area       %10.1f um2" $macro_area]
 puts $report [format "core             %10.3f x %.3f um" $core_width $core_height]
 puts $report [format "die              %10.3f x %.3f um" $die_ux $die_uy]
 puts $report [format "utilization      %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $report [format "channel          %10.3f um" $channel]
-puts $report [format "south center gap %10.3f to %.3f um" $south_gap_lx $south_gap_ux]
-puts $report [format "north center gap %10.3f to %.3f um" $north_gap_lx $north_gap_ux]
+if {$floorplan_arrangement eq "tall"} {
+  foreach line $arrangement_report {
+    puts $report $line
+  }
+} else {
+  puts $report [format "channel          %10.3f um" $channel]
+  puts $report [format "south center gap %10.3f to %.3f um" $south_gap_lx $south_gap_ux]
+  puts $report [format "north center gap %10.3f to %.3f um" $north_gap_lx $north_gap_ux]
+}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

@@ -55,8 +55,13 @@ if {[llength $corners] > 1} {
   }
 }
 
+# A chain of stages other than the usual one names, in FLOW_LOAD, the stage
+# whose database a script reads in place of the one it names.
 proc load_design {stage} {
   global build
+  if {[info exists ::env(FLOW_LOAD)] && $::env(FLOW_LOAD) ne ""} {
+    set stage $::env(FLOW_LOAD)
+  }
   read_db $build/$stage.odb
   read_timing
 }
@@ -339,4 +344,58 @@ proc pin_window {box pin_layer layer} {
   lassign $box x0 y0 x1 y1
   list [expr {max($x0 - $reach, [$die xMin])}] [expr {max($y0 - $reach, [$die yMin])}] \
        [expr {min($x1 + $reach, [$die xMax])}] [expr {min($y1 + $reach, [$die yMax])}]
+}
+
+# CELLS HELD IN PLACE
+# Clock roots and other cells placed by hand. Each cell is put on the
+# nearest free site of its row and held there.
+proc fix_cell_at {name x y} {
+  global dbu
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "floorplan: no instance $name"
+  }
+  set width [[$inst getMaster] getWidth]
+  set target_x [expr {round($x * $dbu)}]
+  set target_y [expr {round($y * $dbu)}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $target_x || [$box xMax] < $target_x + $width} { continue }
+    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $target_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    error "floorplan: no row under $name at $x $y"
+  }
+  set row [lindex $best 1]
+  set box [$row getBBox]
+  set site [$row getSpacing]
+  set column [expr {[$box xMin] + (($target_x - [$box xMin]) / $site) * $site}]
+  while {$column + $width <= [$box xMax]} {
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced]} { continue }
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < $column + $width && $column < [$other_box xMax] &&
+          [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} { break }
+    incr column $site
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $column [$box yMin]
+  $inst setPlacementStatus FIRM
+}
+
+proc pin_location {port} {
+  global dbu
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }

@@ -111,9 +111,10 @@ proc spare_worst_reach {block centers} {
 # One group is placed at the middle of each cell of a grid laid over every
 # row area, with as many columns and lines as the pitch needs. The group's
 # cells abut in one row, on the free sites nearest to that point, clear of
-# placed cells, taps, macros, placement blockages and regions.
+# placed cells, taps, macros, placement blockages and regions. With
+# spare_in_regions, a group may stand in a region and joins its cells.
 proc place_spare_cells {pitch} {
-  global build spare_group spare_tie_cell spare_pattern
+  global build spare_group spare_tie_cell spare_pattern spare_in_regions
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -169,9 +170,15 @@ proc place_spare_cells {pitch} {
     set box [$blockage getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  set region_boxes {}
   foreach region [$block getRegions] {
+    set groups [$region getGroups]
     foreach box [$region getBoundaries] {
-      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {$spare_in_regions && [llength $groups] > 0} {
+        lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+      } else {
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
     }
   }
   set taken [dict create]
@@ -253,6 +260,13 @@ proc place_spare_cells {pitch} {
       $inst setOrient [$row getOrient]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
+      foreach box $region_boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1 region_group
+        if {$x >= $box_x0 && $x < $box_x1 && $y >= $box_y0 && $y < $box_y1} {
+          $region_group addInst $inst
+          break
+        }
+      }
       incr x [$master getWidth]
       lappend insts $inst
       incr cells

@@ -301,3 +301,57 @@ repository.
      - the fix's first abstract, whose pins came in another order (r31)
      - ``compare_lef: build/eco2/views/mrc.lef differs from
        build/eco1/views/mrc.lef``, exit 1
+   * - outline of derivative T (``flow/check_floorplan.tcl`` with
+       ``FLOW_SETTINGS=flow/tall.tcl``, stage ``pins``)
+     - a copy of the derivative's pins database with the die widened to
+       240.000 um
+     - ``floorplan outline: FAIL: 2 faults: die 240.000 x 348.570 um is
+       1.452 times as high as wide, not 1.57 to 1.63; die area 83657 um2 is
+       over 76000 um2``, exit 1
+   * - fixed die of derivative T, judged from stage ``pins`` on
+     - the derivative's settings with the fixed die 0.27 um taller than the
+       pins database's
+     - ``floorplan utilization: FAIL: 1 faults: die 217.944 x 348.570 um
+       against the fixed 217.944 x 348.840 um``, exit 1
+   * - pin edges of derivative T, stage ``pins``
+     - a copy of the pins database with ``rx_data[3]`` moved to the west
+       edge and the pin of ``core_clk`` moved 20.016 um up the east edge
+     - ``floorplan pin_sides: FAIL: 5 faults: rx_data[3] on the west edge,
+       not south; rx_data[3] at 0.000 um is not over the band 106.900 to
+       163.944 um; rx_* pins start at 0.000 um ...; dec_* pins start at
+       130.944 um, 21.972 um from the centre line at 108.972 um; core_clk is
+       19.599 um from mid-height at 174.285 um``, exit 1. The pins database
+       as built fails too, with ``rx_*`` starting 3.828 um and ``dec_*``
+       21.972 um east of the centre line; a copy with both groups moved west
+       to start at 109.008 um passes
+   * - macro orientation of derivative T, stage ``pins``
+     - a copy of the pins database with bank 0's word 0 turned to R90, its
+       word 4 mirrored to MY (pins toward the back of column 3) and bank 2's
+       word 0 mirrored to MX (clock pin south)
+     - ``floorplan macro_orientation: FAIL: 6 faults: ...g_macro\[0\]...
+       is turned R90, not upright; ...g_macro\[4\]... (MY) has its pins on
+       a 1.100 um gap; ...``, ending with ``...g_bank\[2\]...g_macro\[0\]...
+       (MX) has its clock pin away from mid-height``, exit 1
+   * - core root gate of derivative T (design review T2), stage ``pins``
+     - a copy of the pins database with ``u_core_gate.u_icg`` moved along
+       its row to 79.920 um, in the channel of bank 1
+     - ``floorplan root_gate: FAIL: 1 faults: u_core_gate.u_icg at 79.920 to
+       80.946 um is not inside the band 106.900 to 163.944 um``, exit 1
+   * - rows of the bank channels of derivative T (design review T4), stage
+       ``pins``
+     - a copy of the pins database with row ``ROW_365_4`` across the
+       channel of bank 1 replaced by one of 222 sites (11.988 um)
+     - ``floorplan channel_rows: FAIL: 3 faults: row ROW_365_4 in the
+       channel of bank 1 is 11.988 um wide; row ROW_365_4 covers 72.900 to
+       84.888 um of the channel of bank 1, 72.880 to 89.100 um; the channel
+       of bank 1 has no row across it on 1 of 1275 row lines, at y 100.710
+       um``, exit 1
+   * - spare cells of derivative T, whose groups may stand in the bank
+       regions, stage ``global_place``
+     - a copy of the derivative's global placement database with
+       ``spare_g12_inv0`` moved west into the halo of column 1
+     - ``floorplan spares: FAIL: 2 faults: spare_g12_inv0 is not on a row
+       site; spare_g12_inv0 lies in the halo of ...g_bank\[0\]...g_macro\[0\]
+       ...``, exit 1. Before regions were allowed, the rule failed the good
+       database with 433 faults such as ``spare_g02_inv0 lies in region
+       bank1``
