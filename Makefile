@@ -224,8 +224,9 @@ signoff-function:
 # project's own checks of what the command does not measure; then the same
 # for ECO 1 (release 1.1), built on release 1.0's database (eco/eco1.mk),
 # for the 1.1 GHz grade (release 1.2, flow/grade_1g1.mk), for its
-# revision B (release 1.3, flow/grade_1g1b.mk) and for metal fix B1 on
-# revision B's database (release 1.4, eco/eco2.mk and flow/eco2.mk).
+# revision B (release 1.3, flow/grade_1g1b.mk), for metal fix B1 on
+# revision B's database (release 1.4, eco/eco2.mk and flow/eco2.mk) and for
+# derivative T (release 2.0, flow/tall.mk).
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. The own checks run beside
 # the command, whose log is shown when it ends. Every configuration is run
 # even when an earlier one fails, and the target fails if any of them did:
@@ -233,7 +234,7 @@ signoff-function:
 SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
-	for target in signoff-mrc signoff-eco1 signoff-1g1 signoff-1g1b signoff-eco2; do \
+	for target in signoff-mrc signoff-eco1 signoff-1g1 signoff-1g1b signoff-eco2 signoff-tall; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -262,9 +263,13 @@ picture: $(BUILD)/final.odb
 # its patch and run its model tests and the lock, design and bench checks of
 # its sign-off configuration; the last step runs the same checks of the
 # 1.1 GHz grade, the bench at the grade's period, and the same for its
-# revision B and for metal fix B1.
+# revision B and for metal fix B1. Derivative T's steps build its flow
+# through the first global placement, judge its floorplan rules, prove that
+# netlist against the patched RTL, and run its early sign-off and its
+# function checks.
 CI_EARLY := signoff-early
-CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan $(CI_EARLY) check-floorplan eco1-model-test eco1-function 1g1-function 1g1b-function eco2-function
+CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan $(CI_EARLY) check-floorplan eco1-model-test eco1-function 1g1-function 1g1b-function eco2-function \
+            tall-check-floorplan tall-equiv tall-early tall-function
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -159,6 +159,19 @@ set spare_grid 0
 # spare_tie_cell the tie cell that holds their inputs.
 set spare_group {}
 set spare_tie_cell ""
+# scan_keep_groups: with 1, a flop rebuilt as a scan flop stays in its
+# region's group (flow/scan.tcl). Releases 1.0 to 1.4 lost them there, so
+# their regions held the combinational cells alone.
+set scan_keep_groups 0
+# model_excess_limit: the parent check fails where a timing model reads more
+# slack than the block by more than this many ps, at any port but those
+# matching model_excess_exempt; empty for no bound.
+set model_excess_limit ""
+set model_excess_exempt {}
+# region_join_reach: a cell that a step leaves on a macro or its halo joins
+# the nearest region within this many um (flow/lib.tcl, join_regions); 0
+# joins only cells inside a region.
+set region_join_reach 0
 # spare_in_regions: with 1, spare groups may stand in regions, whose cells
 # they join; with 0 they keep out of them.
 set spare_in_regions 0

@@ -129,10 +129,60 @@ proc reader_prefix {bank} {
   }
   error "floorplan: no record reader $bank"
 }
+# A reader and the bank's flops are held in short boxes of the channel at
+# mid-height, by the tree's root and the mid-height strip of rows. Spread
+# along the channel, one clock gate's 131 flops spanned 80 um and its
+# subtree made the trial tree's latest sinks (runs r34 and r35).
+proc add_region_boxes {name members boxes} {
+  global dbu
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region "${name}_cells"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s of %d boxes holds %d cells" $name [llength $boxes] [llength $members]]
+}
+proc box_height {area width} {
+  global reader_density row_height
+  return [expr {ceil($area / $reader_density / $width / $row_height) * $row_height}]
+}
 foreach bank [lsort [dict keys $channel_spans]] {
   lassign [dict get $channel_spans $bank] low high
-  lassign [cells_under [list [bank_prefix $bank] [reader_prefix $bank]]] members area
-  add_region bank$bank $members [expr {$low + $macro_halo}] $core_ly [expr {$high - $macro_halo}] $core_uy
+  set x_low [expr {$low + $macro_halo}]
+  set x_high [expr {$high - $macro_halo}]
+  set width [expr {$x_high - $x_low}]
+
+  # The bank's flops and its reader in two boxes stacked about mid-height,
+  # the flops above, and the read mux in the rest of the channel
+  lassign [cells_under [list [bank_prefix $bank]]] members area
+  set flops {}
+  set flop_area 0.0
+  set gates {}
+  foreach inst $members {
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      lappend flops $inst
+      set flop_area [expr {$flop_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    } else {
+      lappend gates $inst
+    }
+  }
+  lassign [cells_under [list [reader_prefix $bank]]] readers reader_area
+  set reader_height [box_height $reader_area $width]
+  set flop_height [box_height $flop_area $width]
+  set reader_low [expr {round(($mid_y - ($reader_height + $flop_height) / 2 - $core_ly) / $row_height) * $row_height + $core_ly}]
+  set reader_high [expr {$reader_low + $reader_height}]
+  set flop_high [expr {$reader_high + $flop_height}]
+  add_region_boxes reader$bank $readers [list [list $x_low $reader_low $x_high $reader_high]]
+  add_region_boxes bank${bank}_flops $flops [list [list $x_low $reader_high $x_high $flop_high]]
+  add_region_boxes bank$bank $gates [list [list $x_low $core_ly $x_high $reader_low] [list $x_low $flop_high $x_high $core_uy]]
+  dict set reader_spans $bank [list $reader_low $reader_high $flop_high]
 }
 
 lassign [cells_under $receive_prefixes] members area
@@ -153,5 +203,8 @@ foreach column {1 2 3 4 5 6} {
 foreach bank [lsort [dict keys $channel_spans]] {
   lassign [dict get $channel_spans $bank] low high
   lappend arrangement_report [format "channel of bank %d  %10.3f to %.3f um, %.3f um" $bank $low $high [expr {$high - $low}]]
+}
+foreach bank [lsort [dict keys $reader_spans]] {
+  lappend arrangement_report [format "bank %d reader      %10.3f to %.3f um, flops to %.3f um" $bank {*}[dict get $reader_spans $bank]]
 }
 lappend arrangement_report [format "band             %10.3f to %.3f um, %.3f um" $band_lx $band_ux [expr {$band_ux - $band_lx}]]

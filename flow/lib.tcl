@@ -273,18 +273,55 @@ proc join_regions {} {
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
     }
   }
+  # With region_join_reach, a cell left on a macro or its halo joins the
+  # nearest region within that reach, whose rows legalization then takes it
+  # to, and not the nearest rows outside every region.
+  global region_join_reach macro_halo
+  set reach [expr {round($region_join_reach * [$block getDbUnitsPerMicron])}]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set keep_outs {}
+  if {$reach > 0} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} { continue }
+      set box [$inst getBBox]
+      lappend keep_outs [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} { continue }
     if {![$inst isPlaced] || [$inst isFixed]} { continue }
     lassign [$inst getLocation] x y
+    set found ""
     foreach box $boxes {
       lassign $box x_low y_low x_high y_high group
       if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
-        $group addInst $inst
-        incr joined
+        set found $group
         break
       }
+    }
+    if {$found eq "" && $reach > 0} {
+      set stranded 0
+      foreach keep_out $keep_outs {
+        lassign $keep_out x_low y_low x_high y_high
+        if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} { set stranded 1; break }
+      }
+      if {$stranded} {
+        set nearest $reach
+        foreach box $boxes {
+          lassign $box x_low y_low x_high y_high group
+          set distance [expr {max($x_low - $x, 0, $x - $x_high) + max($y_low - $y, 0, $y - $y_high)}]
+          if {$distance <= $nearest} {
+            set nearest $distance
+            set found $group
+          }
+        }
+      }
+    }
+    if {$found ne ""} {
+      $found addInst $inst
+      incr joined
     }
   }
   puts "regions: $joined added cells joined a region"

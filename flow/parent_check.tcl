@@ -107,7 +107,7 @@ proc timed {slack} {
 # asynchronous resets are bounded by a maximum delay in the block, which the
 # model does not keep, so they are listed apart.
 proc compare_port_slacks {block_file model_file} {
-  global corner reset_ports
+  global corner reset_ports model_excess_limit model_excess_exempt
   set block [read_port_slacks $block_file]
   set model [read_port_slacks $model_file]
   if {[lsort [dict keys $block]] ne [lsort [dict keys $model]]} {
@@ -151,6 +151,33 @@ proc compare_port_slacks {block_file model_file} {
       $corner $side [llength $differences] $block_worst $model_worst $low $low_port $high $high_port]
     if {[llength $resets]} {
       puts "parent: $corner $side model minus block at the reset pins: [join $resets {, }]"
+    }
+
+    # MODEL EXCESS
+    # With model_excess_limit, the model may read at most that many ps more
+    # slack than the block at any port but those of model_excess_exempt,
+    # whose excess the integration notes give.
+    if {$model_excess_limit ne ""} {
+      set over {}
+      set exempt_worst ""
+      foreach entry $differences {
+        lassign $entry difference port
+        set exempt 0
+        foreach pattern $model_excess_exempt {
+          if {[string match $pattern $port]} { set exempt 1 }
+        }
+        if {$exempt} {
+          if {$exempt_worst eq "" || $difference > [lindex $exempt_worst 0]} { set exempt_worst [list $difference $port] }
+        } elseif {$difference > $model_excess_limit} {
+          lappend over [format "%s %.1f ps" $port $difference]
+        }
+      }
+      if {[llength $over]} {
+        error "parent: $corner $side the model reads more than $model_excess_limit ps over the block at [llength $over] ports: [join [lrange $over 0 9] {, }]"
+      }
+      set exempt_text [expr {$exempt_worst eq "" ? "none timed" : [format "at most %.1f ps (%s)" {*}$exempt_worst]}]
+      puts [format "parent: %s %-5s every port within %.1f ps of the block but %s, %s" \
+        $corner $side $model_excess_limit $model_excess_exempt $exempt_text]
     }
   }
 }

@@ -28,8 +28,10 @@ proc scan_excluded {name} {
 # FLOP SWAP
 # The scan twin has the pins of the plain flop plus SI and SE, which a master
 # swap in place does not allow. Each flop is rebuilt under its own name.
+# The rebuilt flop is a new instance, outside any region group, unless
+# scan_keep_groups puts it back in its flop's group.
 proc swap_scan_flops {} {
-  global scan_flop_map build
+  global scan_flop_map build scan_keep_groups
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable [scan_enable_net]
@@ -59,8 +61,12 @@ proc swap_scan_flops {} {
     foreach pin {D CLK QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$scan_keep_groups && $group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     dict for {pin net} $nets {
       if {$net ne "NULL"} {
         [$scan_inst findITerm $pin] connect $net

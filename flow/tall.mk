@@ -10,7 +10,7 @@ TALL_DESIGN   := $(TALL_BUILD)/design.json
 TALL_MAKE      = $(MAKE) --no-print-directory BUILD=$(TALL_BUILD) DESIGN=$(TALL_DESIGN) \
                  FLOW_SETTINGS=$(TALL_SETTINGS) FLOW_CHAIN=tall \
                  SCAN_CHAIN_FILE=$(TALL_BUILD)/reports/scan_chains_cts.tsv \
-                 FLOORPLAN_CHECK_STAGES="pins global_place"
+                 FLOORPLAN_CHECK_STAGES="pins global_place" IDLE_SOURCES=$(ECO2_BUILD)/src
 
 # STAGE CHAIN
 # floorplan, pins, pdn, spare_cells, global_place, place, trial_tree, cts,
@@ -56,6 +56,9 @@ tall: tall-design
 tall-%: tall-design
 	@$(TALL_MAKE) $*
 
+tall-views: tall
+	@$(TALL_MAKE) views
+
 tall-picture: tall
 	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TALL_BUILD)/final.def PICTURE_PNG=doc/images/mrc_tall_routed.png \
 	  $(KLAYOUT) -zz -r scripts/layout_picture.py
@@ -64,6 +67,10 @@ tall-picture: tall
 # The derivative's pins and clock roots are placed in the pins stage, so its
 # rules are judged there and on the first global placement
 # (make tall-check-floorplan).
+
+# The lane and idle-ratio tables of the derivative's hand-off note
+tall-handoff:
+	@$(TALL_MAKE) handoff HANDOFF_NOTE=doc/handoff-2.0.rst
 
 # SIGN-OFF
 # The command's lock, design and bench checks of the derivative's
@@ -76,4 +83,16 @@ tall-early: tall-design
 	@$(TALL_MAKE) $(TALL_BUILD)/global_place.odb
 	@signoff run $(TALL_CONFIG) --early $(TALL_BUILD)/global_place.def --out $(SIGNOFF_OUT)/tall-early
 
-.PHONY: tall-design tall tall-picture tall-function tall-early
+# The command on the derivative's layout, with the project's own checks
+# beside it
+signoff-tall: tall-views
+	@status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(TALL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mrc-tall > $(SIGNOFF_OUT)/mrc-tall.log 2>&1 & command=$$!; \
+	for check in check-final "sim-scan SCAN_STAGE=final" sim-reset idle-ratio check-floorplan "check-floorplan FLOORPLAN_CHECK_STAGES=final"; do \
+	  $(TALL_MAKE) $$check || { echo "signoff-tall: $$check FAILED"; status=1; }; \
+	done; \
+	wait $$command || status=1; \
+	cat $(SIGNOFF_OUT)/mrc-tall.log; \
+	exit $$status
+
+.PHONY: tall-design tall tall-views tall-picture tall-handoff tall-function tall-early signoff-tall

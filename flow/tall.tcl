@@ -17,6 +17,7 @@ set tall_channel   18.36
 set tall_band_min  46.4
 set tall_banks     {west_outer 0 west_inner 1 east 2}
 set register_prefixes {u_regs.}
+set reader_density 0.5
 
 # PINS
 # Span of each group along its edge, and the pitch of the receive and
@@ -26,8 +27,12 @@ set ahb_pin_span   110.0
 set test_pin_span  60.0
 
 # SCAN
-# Chains stitched again after the tree, by clock leaf and place
+# Chains stitched again after the tree, by clock leaf and place. The scan
+# flops stay in their regions: without that, run r33's reader flops fell
+# out of their channel, up to 80 um from their clock gate, and made the
+# trial tree's latest sinks.
 set scan_restitch 1
+set scan_keep_groups 1
 
 # CLOCK TREE
 # Each macro's clock driver stands on its channel's rows, just clear of the
@@ -41,6 +46,10 @@ set macro_driver_clearance 1.5
 # took 83 ps at SS; the fast AO22x2 and the ICGx4 take 59 ps, and the trial
 # tree's insertion fell from 380.5 to 355.8 ps (run r33).
 set clock_root_masters {u_core_mux.u_mux AO22x2_ASAP7_75t_SL u_core_gate.u_icg ICGx4_ASAP7_75t_SL}
+
+# A buffer that the tree or repair leaves on a macro joins the nearest bank
+# region within 30 um, so that legalization takes it to that channel's rows.
+set region_join_reach 30.0
 
 # EXTRACTION
 # Timing on extracted wires reads OpenROAD's extraction, as the sign-off
@@ -88,3 +97,10 @@ set spare_groups   {40 120}
 # them.
 set spare_in_regions 1
 set spare_reach    30.0
+
+# HAND-OFF VIEWS
+# No port's timing model may read more than 5 ps more slack than the block,
+# but hrdata and the reset pins, whose excess the integration notes give
+# (design review T3).
+set model_excess_limit 5.0
+set model_excess_exempt {hrdata* core_rst_n rx_rst_n}
