@@ -129,10 +129,11 @@ proc reader_prefix {bank} {
   }
   error "floorplan: no record reader $bank"
 }
-# A reader and the bank's flops are held in short boxes of the channel at
+# A reader and the bank's logic are held in short boxes of the channel at
 # mid-height, by the tree's root and the mid-height strip of rows. Spread
 # along the channel, one clock gate's 131 flops spanned 80 um and its
-# subtree made the trial tree's latest sinks (runs r34 and r35).
+# subtree made the trial tree's latest sinks, and read mux gates at the
+# channel's ends put macro pins 217 um from their mux (run r33).
 proc add_region_boxes {name members boxes} {
   global dbu
   set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -158,30 +159,19 @@ foreach bank [lsort [dict keys $channel_spans]] {
   set x_high [expr {$high - $macro_halo}]
   set width [expr {$x_high - $x_low}]
 
-  # The bank's flops and its reader in two boxes stacked about mid-height,
-  # the flops above, and the read mux in the rest of the channel
+  # The bank's logic and its reader in two boxes stacked about mid-height,
+  # the bank above. The rest of the channel takes the spare cells and
+  # buffers that later steps put there.
   lassign [cells_under [list [bank_prefix $bank]]] members area
-  set flops {}
-  set flop_area 0.0
-  set gates {}
-  foreach inst $members {
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      lappend flops $inst
-      set flop_area [expr {$flop_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    } else {
-      lappend gates $inst
-    }
-  }
   lassign [cells_under [list [reader_prefix $bank]]] readers reader_area
   set reader_height [box_height $reader_area $width]
-  set flop_height [box_height $flop_area $width]
-  set reader_low [expr {round(($mid_y - ($reader_height + $flop_height) / 2 - $core_ly) / $row_height) * $row_height + $core_ly}]
+  set bank_height [box_height $area $width]
+  set reader_low [expr {round(($mid_y - ($reader_height + $bank_height) / 2 - $core_ly) / $row_height) * $row_height + $core_ly}]
   set reader_high [expr {$reader_low + $reader_height}]
-  set flop_high [expr {$reader_high + $flop_height}]
+  set flop_high [expr {$reader_high + $bank_height}]
   add_region_boxes reader$bank $readers [list [list $x_low $reader_low $x_high $reader_high]]
-  add_region_boxes bank${bank}_flops $flops [list [list $x_low $reader_high $x_high $flop_high]]
-  add_region_boxes bank$bank $gates [list [list $x_low $core_ly $x_high $reader_low] [list $x_low $flop_high $x_high $core_uy]]
+  add_region_boxes bank${bank}_logic $members [list [list $x_low $reader_high $x_high $flop_high]]
+  add_region_boxes bank$bank {} [list [list $x_low $core_ly $x_high $reader_low] [list $x_low $flop_high $x_high $core_uy]]
   dict set reader_spans $bank [list $reader_low $reader_high $flop_high]
 }
 

@@ -75,9 +75,13 @@ place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
 # The receive and decoder pins are then put in a fixed order, from the
 # die's centre line east at a pitch of whole M5 tracks: rx_clk between the
 # two halves of the data lanes, so that the lanes' wires to the capture
-# flops match, and the decoder's handshake ahead of its data.
+# flops match, and the decoder's handshake ahead of its data. They reach
+# edge_pin_depth into the die, so that a parent's via stack from above
+# finds an M8 track on the pin clear of the edge: the die's height is 0.01
+# um over a whole M8 pitch, and the placer's 0.084 um pins on the north
+# edge held only the track at the edge (run r34).
 proc place_in_order {ports edge start pitch} {
-  global die_uy
+  global die_uy edge_pin_depth
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set layer [[ord::get_db_tech] findLayer M5]
@@ -87,7 +91,7 @@ proc place_in_order {ports edge start pitch} {
   foreach port $ports {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set width [expr {[$box dx] / double($dbu)}]
-    set height [expr {[$box dy] / double($dbu)}]
+    set height [expr {max([$box dy] / double($dbu), $edge_pin_depth)}]
     set x [expr {($origin + $track * $step) / double($dbu)}]
     set y [expr {$edge eq "south" ? $height / 2 : $die_uy - $height / 2}]
     place_pin -pin_name $port -layer M5 -location [list $x $y] -pin_size [list $width $height]

@@ -63,6 +63,13 @@ tall-picture: tall
 	@PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(TALL_BUILD)/final.def PICTURE_PNG=doc/images/mrc_tall_routed.png \
 	  $(KLAYOUT) -zz -r scripts/layout_picture.py
 
+# MUX REACH
+# The wire from each macro's read data pins to its bank's read mux, on the
+# routed design, for the floorplan document (make tall-mux-reach)
+mux-reach: $(BUILD)/final.odb flow/mux_reach.tcl
+	@$(call run_layout,flow/mux_reach.tcl) > $(BUILD)/logs/mux_reach.log 2>&1 || { tail -5 $(BUILD)/logs/mux_reach.log; exit 1; }
+	@grep '^mux_reach' $(BUILD)/logs/mux_reach.log
+
 # FLOORPLAN RULES
 # The derivative's pins and clock roots are placed in the pins stage, so its
 # rules are judged there and on the first global placement
@@ -95,4 +102,4 @@ signoff-tall: tall-views
 	cat $(SIGNOFF_OUT)/mrc-tall.log; \
 	exit $$status
 
-.PHONY: tall-design tall tall-views tall-picture tall-handoff tall-function tall-early signoff-tall
+.PHONY: mux-reach tall-design tall tall-views tall-picture tall-handoff tall-function tall-early signoff-tall

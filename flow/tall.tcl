@@ -23,6 +23,7 @@ set reader_density 0.5
 # Span of each group along its edge, and the pitch of the receive and
 # decoder pins, in um
 set edge_pin_pitch 1.056
+set edge_pin_depth 0.168
 set ahb_pin_span   110.0
 set test_pin_span  60.0
 
@@ -64,11 +65,16 @@ set hold_setup_margin 15.0
 set eco_setup_margin  15.0
 
 # HOLD MARGINS BY ENDPOINT CLASS
-# Revision B's: flop data and scan inputs at 11.5 ps, SRAM inputs with 2 ps
-# more in their clock's hold uncertainty, and the last round failing below
-# the 10 ps goal.
+# Revision B's: flop data and scan inputs at 11.5 ps, SRAM inputs with more
+# in their clock's hold uncertainty, and the last round failing below the
+# 10 ps goal.
 set eco_hold_margin 11.5
-set eco_macro_hold_uncertainty 12.0
+
+# The bank's write data reach its macros from mid-height over nets of up to
+# 170 um, and routing the repair's delay cells took up to 2.9 ps of hold at
+# an SRAM input here (run r34), against revision B's 2.0 ps. The SRAM
+# inputs are repaired with 2 ps more.
+set eco_macro_hold_uncertainty 14.0
 set eco_hold_goal 10.0
 
 # ECO ROUNDS
