@@ -168,6 +168,12 @@ set scan_keep_groups 0
 # matching model_excess_exempt; empty for no bound.
 set model_excess_limit ""
 set model_excess_exempt {}
+# model_derated_in_parent: with 1, the parent check derates the timing
+# model's instance with the constraints' derates; with 0 it takes none.
+set model_derated_in_parent 0
+# port_buffer_cell: the buffer that the placement puts on every port, empty
+# for the placer's own choice.
+set port_buffer_cell ""
 # region_join_reach: a cell that a step leaves on a macro or its halo joins
 # the nearest region within this many um (flow/lib.tcl, join_regions); 0
 # joins only cells inside a region.

@@ -159,20 +159,21 @@ foreach bank [lsort [dict keys $channel_spans]] {
   set x_high [expr {$high - $macro_halo}]
   set width [expr {$x_high - $x_low}]
 
-  # The bank's logic and its reader in two boxes stacked about mid-height,
-  # the bank above. The rest of the channel takes the spare cells and
+  # The bank's logic in a box centred at mid-height, so that its read mux
+  # is as near the macros at both ends of the channel, and the reader in a
+  # box above it. The rest of the channel takes the spare cells and the
   # buffers that later steps put there.
   lassign [cells_under [list [bank_prefix $bank]]] members area
   lassign [cells_under [list [reader_prefix $bank]]] readers reader_area
-  set reader_height [box_height $reader_area $width]
   set bank_height [box_height $area $width]
-  set reader_low [expr {round(($mid_y - ($reader_height + $bank_height) / 2 - $core_ly) / $row_height) * $row_height + $core_ly}]
-  set reader_high [expr {$reader_low + $reader_height}]
-  set flop_high [expr {$reader_high + $bank_height}]
-  add_region_boxes reader$bank $readers [list [list $x_low $reader_low $x_high $reader_high]]
-  add_region_boxes bank${bank}_logic $members [list [list $x_low $reader_high $x_high $flop_high]]
-  add_region_boxes bank$bank {} [list [list $x_low $core_ly $x_high $reader_low] [list $x_low $flop_high $x_high $core_uy]]
-  dict set reader_spans $bank [list $reader_low $reader_high $flop_high]
+  set reader_height [box_height $reader_area $width]
+  set bank_low [expr {round(($mid_y - $bank_height / 2 - $core_ly) / $row_height) * $row_height + $core_ly}]
+  set bank_high [expr {$bank_low + $bank_height}]
+  set reader_high [expr {$bank_high + $reader_height}]
+  add_region_boxes bank${bank}_logic $members [list [list $x_low $bank_low $x_high $bank_high]]
+  add_region_boxes reader$bank $readers [list [list $x_low $bank_high $x_high $reader_high]]
+  add_region_boxes bank$bank {} [list [list $x_low $core_ly $x_high $bank_low] [list $x_low $reader_high $x_high $core_uy]]
+  dict set reader_spans $bank [list $bank_low $bank_high $reader_high]
 }
 
 lassign [cells_under $receive_prefixes] members area
@@ -195,6 +196,6 @@ foreach bank [lsort [dict keys $channel_spans]] {
   lappend arrangement_report [format "channel of bank %d  %10.3f to %.3f um, %.3f um" $bank $low $high [expr {$high - $low}]]
 }
 foreach bank [lsort [dict keys $reader_spans]] {
-  lappend arrangement_report [format "bank %d reader      %10.3f to %.3f um, flops to %.3f um" $bank {*}[dict get $reader_spans $bank]]
+  lappend arrangement_report [format "bank %d logic       %10.3f to %.3f um, reader to %.3f um" $bank {*}[dict get $reader_spans $bank]]
 }
 lappend arrangement_report [format "band             %10.3f to %.3f um, %.3f um" $band_lx $band_ux [expr {$band_ux - $band_lx}]]

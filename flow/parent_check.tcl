@@ -443,10 +443,16 @@ switch $step {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     source $constraints/mrc_environment.sdc
-    set_timing_derate -early -cell_delay 1.0 [get_cells $instance]
-    set_timing_derate -late -cell_delay 1.0 [get_cells $instance]
-    set_timing_derate -early -cell_check 1.0 [get_cells $instance]
-    set_timing_derate -late -cell_check 1.0 [get_cells $instance]
+    # With model_derated_in_parent the block instance takes the parent's
+    # derates like any cell, since the model's delay arcs are written at
+    # nominal delay: dec_valid's late clock-to-output arc read 482.1 ps
+    # against the block's 508.1 ps derated by 5% (run r35).
+    if {!$model_derated_in_parent} {
+      set_timing_derate -early -cell_delay 1.0 [get_cells $instance]
+      set_timing_derate -late -cell_delay 1.0 [get_cells $instance]
+      set_timing_derate -early -cell_check 1.0 [get_cells $instance]
+      set_timing_derate -late -cell_check 1.0 [get_cells $instance]
+    }
     with_reference_latency $constraints/mrc_interfaces.sdc
     source $constraints/mrc_resets.sdc
     source $constraints/mrc_crossings.sdc

@@ -4,7 +4,11 @@ load_design global_place
 estimate_parasitics -placement
 
 # PORT BUFFERS
-buffer_ports
+if {$port_buffer_cell ne ""} {
+  buffer_ports -buffer_cell $port_buffer_cell
+} else {
+  buffer_ports
+}
 
 # CAPTURE FLOPS
 # The placer may pull a lane's falling-edge capture flop far from its

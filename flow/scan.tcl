@@ -558,9 +558,17 @@ proc restitch_scan_chains {chain_file report_file} {
       }
     }
 
-    # No chain ends on the first stage of a synchronizer
-    set tail [expr {[llength $order] - 1}]
-    if {[is_sync_first_stage [[lindex $order $tail] getName]]} {
+    # No chain ends on the first stage of a synchronizer, and none hands on
+    # from one to a lockup latch, since the stage may feed its second stage
+    # alone. Such a stage is swapped with the nearest earlier flop of its
+    # domain that is not one.
+    for {set tail 0} {$tail < [llength $order]} {incr tail} {
+      if {![is_sync_first_stage [[lindex $order $tail] getName]]} { continue }
+      if {$tail < [llength $order] - 1} {
+        lassign [lindex $keys $tail] - - from_domain from_edge
+        lassign [lindex $keys [expr {$tail + 1}]] - - to_domain to_edge
+        if {!($from_edge eq "rise" && $to_edge eq "rise" && $from_domain ne $to_domain)} { continue }
+      }
       for {set index [expr {$tail - 1}]} {$index >= 0} {incr index -1} {
         if {[lindex $keys $index] eq [lindex $keys $tail] && ![is_sync_first_stage [[lindex $order $index] getName]]} {
           set moved [lindex $order $index]
@@ -573,7 +581,7 @@ proc restitch_scan_chains {chain_file report_file} {
         }
       }
       if {[is_sync_first_stage [[lindex $order $tail] getName]]} {
-        error "scan: chain $chain can only end on a synchronizer"
+        error "scan: chain $chain can only end a domain on a synchronizer"
       }
     }
 

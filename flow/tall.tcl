@@ -110,3 +110,9 @@ set spare_reach    30.0
 # (design review T3).
 set model_excess_limit 5.0
 set model_excess_exempt {hrdata* core_rst_n rx_rst_n}
+
+# The model's delay arcs carry no derates, so the parent derates the model
+# as it derates every cell. Without that the model read up to 8.1 ps more
+# slack than the block at the decoder outputs (run r35): the 5% derate on
+# the whole path, less the block's own common-path credit.
+set model_derated_in_parent 1

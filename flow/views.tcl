@@ -358,8 +358,9 @@ switch $view_kind {
     # TIMING MODEL
     # The mode's constraints come from a copy without set_driving_cell,
     # because the driver's delay would otherwise go into every input arc.
-    # The derates of the constraints are in force, so the model's arcs hold
-    # them, the SRAMs' wider ones included.
+    # The derates of the constraints are in force while the model is
+    # written, but its delay arcs come out at nominal delay (run r35), so a
+    # parent derates the model as any cell.
     read_mode $::env(VIEW_SDC)
     set library $views/${top}_$view_corner.lib
     write_timing_model -library_name ${top}_$view_corner -cell_name $top $library
