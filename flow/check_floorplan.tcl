@@ -386,9 +386,9 @@ if {$floorplan_arrangement eq "tall"} {
 }
 
 # CHANNEL ROWS
-# Design review T4. Each bank's region fills its channel between the halos,
-# and every row line of the region has one row across it, at least
-# row_min_width wide. A row is across when it reaches both sides to within
+# Design review T4. A bank's regions (its logic, its reader and the rest of
+# the channel) fill its channel between the halos, and every row line of
+# them has one row across it, at least row_min_width wide. A row is across when it reaches both sides to within
 # a site, since the rows keep to the site grid and the regions do not.
 if {$floorplan_arrangement eq "tall"} {
   set faults {}
@@ -397,23 +397,32 @@ if {$floorplan_arrangement eq "tall"} {
   set row_height [expr {[llength $rows] > 0 ? [[[lindex $rows 0] getBBox] dy] : 0}]
   set row_floor [expr {round($row_min_width * $dbu)}]
   foreach bank [lsort -integer [dict values $tall_banks]] {
-    set region ""
+    set area_x0 ""
     foreach candidate [$block getRegions] {
-      if {[$candidate getName] eq "bank$bank"} { set region $candidate }
+      if {[$candidate getName] ni [list bank$bank bank${bank}_logic reader$bank]} { continue }
+      foreach box [$candidate getBoundaries] {
+        if {$area_x0 eq ""} {
+          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] area_x0 area_x1 area_y0 area_y1
+        } else {
+          set area_x0 [expr {min($area_x0, [$box xMin])}]
+          set area_x1 [expr {max($area_x1, [$box xMax])}]
+          set area_y0 [expr {min($area_y0, [$box yMin])}]
+          set area_y1 [expr {max($area_y1, [$box yMax])}]
+        }
+      }
     }
-    if {$region eq "" || [llength [$region getBoundaries]] != 1 || $row_height == 0} {
-      lappend faults "no region bank$bank of one box over rows"
+    if {$area_x0 eq "" || $row_height == 0} {
+      lappend faults "no region of bank $bank over rows"
       continue
     }
-    set area [lindex [$region getBoundaries] 0]
 
     # Channel edges
     set west ""
     set east ""
     foreach inst $macros {
       set box [$inst getBBox]
-      if {[$box xMax] <= [$area xMin] && ($west eq "" || [$box xMax] > $west)} { set west [$box xMax] }
-      if {[$box xMin] >= [$area xMax] && ($east eq "" || [$box xMin] < $east)} { set east [$box xMin] }
+      if {[$box xMax] <= $area_x0 && ($west eq "" || [$box xMax] > $west)} { set west [$box xMax] }
+      if {[$box xMin] >= $area_x1 && ($east eq "" || [$box xMin] < $east)} { set east [$box xMin] }
     }
     if {$west eq "" || $east eq ""} {
       lappend faults "region bank$bank has no macro column on each side"
@@ -425,14 +434,14 @@ if {$floorplan_arrangement eq "tall"} {
     set narrowest ""
     foreach row $rows {
       set box [$row getBBox]
-      if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMin] < [$area yMin] || [$box yMax] > [$area yMax]} { continue }
+      if {[$box xMax] <= $area_x0 || [$box xMin] >= $area_x1 || [$box yMin] < $area_y0 || [$box yMax] > $area_y1} { continue }
       set site [$row getSpacing]
       if {[$box dx] < $row_floor} {
         lappend faults [format "row %s in the channel of bank %d is %.3f um wide" [$row getName] $bank [microns [$box dx]]]
       }
-      if {[$box xMin] > [$area xMin] + $site || [$box xMax] < [$area xMax] - $site} {
+      if {[$box xMin] > $area_x0 + $site || [$box xMax] < $area_x1 - $site} {
         lappend faults [format "row %s covers %.3f to %.3f um of the channel of bank %d, %.3f to %.3f um" [$row getName] \
-          [microns [$box xMin]] [microns [$box xMax]] $bank [microns [$area xMin]] [microns [$area xMax]]]
+          [microns [$box xMin]] [microns [$box xMax]] $bank [microns $area_x0] [microns $area_x1]]
         continue
       }
       dict set lines [$box yMin] 1
@@ -440,7 +449,7 @@ if {$floorplan_arrangement eq "tall"} {
     }
     set missing {}
     set line_count 0
-    for {set y [$area yMin]} {$y + $row_height <= [$area yMax]} {incr y $row_height} {
+    for {set y $area_y0} {$y + $row_height <= $area_y1} {incr y $row_height} {
       incr line_count
       if {![dict exists $lines $y]} { lappend missing [format %.3f [microns $y]] }
     }

@@ -174,6 +174,9 @@ set model_derated_in_parent 0
 # port_buffer_cell: the buffer that the placement puts on every port, empty
 # for the placer's own choice.
 set port_buffer_cell ""
+# idle_open_outputs_excluded: with 1, the idle-ratio check counts drivers of
+# no load apart from those whose parasitics it requires.
+set idle_open_outputs_excluded 0
 # region_join_reach: a cell that a step leaves on a macro or its halo joins
 # the nearest region within this many um (flow/lib.tcl, join_regions); 0
 # joins only cells inside a region.

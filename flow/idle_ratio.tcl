@@ -69,6 +69,32 @@ if {![regexp {Found (\d+) unannotated drivers} $before_spef -> drivers] ||
   puts "idle_ratio: FAIL, no count of unannotated drivers around read_spef"
   exit 1
 }
+# With idle_open_outputs_excluded, drivers of no load (the spare cells'
+# open outputs, unread macro and adder outputs) are counted apart, since
+# they have no wire to extract. Each one is checked to have no load.
+if {$idle_open_outputs_excluded} {
+  with_output_to_variable unannotated_list {report_parasitic_annotation -report_unannotated}
+  set open_outputs 0
+  set listed 0
+  foreach line [split $unannotated_list \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} { continue }
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { continue }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] == 0} {
+      incr open_outputs
+    }
+  }
+  if {$listed != $unextracted} {
+    puts "idle_ratio: FAIL, $listed unannotated drivers listed against a count of $unextracted"
+    exit 1
+  }
+  puts "idle_ratio: $open_outputs unannotated drivers have no load and are counted apart"
+  set drivers [expr {$drivers - $open_outputs}]
+  set unextracted [expr {$unextracted - $open_outputs}]
+}
 set extracted_pct [expr {100.0 * ($drivers - $unextracted) / max($drivers, 1)}]
 puts [format "idle_ratio: parasitics for %d of %d drivers (%.2f%%)" [expr {$drivers - $unextracted}] $drivers \
         $extracted_pct]

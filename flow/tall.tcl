@@ -116,3 +116,9 @@ set model_excess_exempt {hrdata* core_rst_n rx_rst_n}
 # slack than the block at the decoder outputs (run r35): the 5% derate on
 # the whole path, less the block's own common-path credit.
 set model_derated_in_parent 1
+
+# IDLE RATIO
+# The 81 spare groups leave 729 outputs open, which have no wire to
+# extract, and with them the idle check's parasitic coverage was 98.41%
+# against its 99% (run r35). Drivers of no load are counted apart.
+set idle_open_outputs_excluded 1

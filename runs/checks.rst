@@ -355,3 +355,26 @@ repository.
        ...``, exit 1. Before regions were allowed, the rule failed the good
        database with 433 faults such as ``spare_g02_inv0 lies in region
        bank1``
+   * - rows of the bank channels of derivative T, with each channel made
+       of three regions (the bank's logic, its reader and the rest), stage
+       ``pins`` of run r35
+     - a copy of the pins database with row ``ROW_365_4`` across the
+       channel of bank 1 replaced by one of 222 sites (11.988 um)
+     - ``floorplan channel_rows: FAIL: 3 faults: row ROW_365_4 in the
+       channel of bank 1 is 11.988 um wide; ...; the channel of bank 1 has
+       no row across it on 1 of 1275 row lines, at y 100.710 um``, exit 1.
+       Before it read the three regions, the rule failed the good database
+       of r35 with ``no region bank0 of one box over rows``
+   * - parasitic coverage of the idle-ratio check, with drivers of no load
+       counted apart (``idle_open_outputs_excluded``, derivative T)
+     - run r35's SPEF with every 25th net removed
+     - ``idle_ratio: 857 unannotated drivers have no load and are counted
+       apart``, ``idle_ratio: FAIL, parasitics for 95.98% of drivers, below
+       99%``. Without the setting, r35's own SPEF failed at 98.41%
+   * - the 5 ps bound on the timing models (``flow/parent_check.tcl``,
+       ``model_excess_limit``)
+     - layout L3 of run r34, with the models taken without derates in the
+       parent
+     - ``parent: ss setup the model reads more than 5.0 ps over the block at
+       22 ports: dec_first 7.1 ps, dec_last 7.8 ps, dec_valid 8.1 ps, irq
+       8.0 ps, ...``, exit 1
