@@ -399,5 +399,43 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 50,169, 54,362, 50,201 and 50,583
      - 7,503, 7,746, 7,320 and 7,385
 
+   * - `r33 <r33-tall-floorplan.rst>`_
+     - fa10a06 to e21b23d (derivative T)
+     - nine trial trees on the derivative's first floorplans, with a global
+       route over each; the last met 350 ps insertion and 80 ps skew
+     - +26.8 (trial, global routes)
+     - 0
+     - +26.8
+     - not run
+     - 0
+     - not run
+     - 44,872
+     - not read
+   * - `r34 <r34-tall-first-layouts.rst>`_
+     - e21b23d to b33b191 (derivative T)
+     - five routed layouts; a crossing item of the sign-off and the views'
+       model bound failed, and the model was found to carry no derates
+     - +15.6 to +33.5
+     - 0
+     - +15.6
+     - +11.5 to +11.6 ps
+     - 0
+     - 0
+     - not read
+     - not read
+   * - `r35 <r35-tall-signoff.rst>`_
+     - 69cc7f9 and 408fca3 (derivative T)
+     - ``make signoff-tall``: r35 all sign-off checks but the record, two
+       own checks failed; r36 SIGNOFF PASS with its record rows written and
+       every own check passed
+     - +15.9
+     - 0
+     - +15.9
+     - +11.6 ps
+     - 0
+     - 0 (beyond stock rules)
+     - 47,186
+     - 7,272
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.

@@ -69,3 +69,18 @@ mrc-eco2,setup_slack_ns,0.015093
 mrc-eco2,synth_cells,45366
 mrc-eco2,timed_endpoints,37763
 mrc-eco2,wire_length_um,675269
+mrc-tall,bench_pass_cycles,18094
+mrc-tall,cell_area_um2,7272.08
+mrc-tall,core_area_um2,73540.1
+mrc-tall,die_area_um2,75968.7
+mrc-tall,excepted_endpoints,3736
+mrc-tall,exceptions,16
+mrc-tall,height_over_width,1.59936
+mrc-tall,hold_slack_ns,0.011555
+mrc-tall,max_delays_ns,1
+mrc-tall,period_ns,1
+mrc-tall,power_mw,137.633
+mrc-tall,setup_slack_ns,0.015873
+mrc-tall,synth_cells,41843
+mrc-tall,timed_endpoints,37773
+mrc-tall,wire_length_um,843129
