@@ -671,3 +671,106 @@ clock sinks, crossings and idle power, none of which change.
        share 0x01 and differ at 0x02C.
      - Bench reads of ID expecting 0x4D524302 (M2). The interface's
        register table
+
+Derivative T (release 2.0)
+--------------------------
+
+Release 2.0 lays release 1.4's function out anew for a second SoC's tall
+slot, at release 1.0's timing. The plan for it (specification, Derivative
+T) was reviewed once, by reading only, against the requirements, release
+1.0's floorplan, clocking and integration documents, the flow scripts, the
+run records, the locked limits and the kit's LEFs. Each finding below came
+with a worked failing case, and the plan was fixed for each.
+
+The cases worked and found sound include the outline (217.9 by 348.6 um,
+75,960 um2, 53.0% at release 1.0's cell area), 22.5 of the 24 slots in six
+columns of 100.32 um with 113.25 um left for three channels and the band,
+170 pins on four edges at release 1.0's layers, the mux reach of about
+180 um and the read path at 1.0 ns, the ``core_clk`` pin 109 um from the
+root, the receive lanes at the band's south end, the IR drop (the total M7
+strap length is unchanged), the spare grid (about 85 groups), a cell area of
+about 7,250 um2 at revision B's hold-cell count, the CI time, and the
+earlier builds, chains, resets and root gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The plan sends wires across the columns on M5 to M7, but M5 and M7
+       run north to south and the macros block M1 to M4, so only M6 crosses
+       a column east to west. A register file in a gap of the outer west
+       columns has about 1,126 core-side wires (coefficients and results,
+       480 bits each way), against about 1,130 free M6 tracks over an 84 um
+       gap, before any bank's write bus crosses.
+     - medium
+     - Crossings are on M6 and budgeted per column in the floorplan
+       document. The register file stands in a region at the band's west
+       side by mid-height, so that only the AHB wires cross the west
+       columns, and each bank's logic stays in its own channel.
+     - The trial tree's global route (``make tall-trial_tree``): no
+       overflow, and the nets crossing each column on M6 against its 4,606
+       free tracks (run r33, trial t9, and run r34). The floorplan
+       document's crossing budget
+   * - T2
+     - With three bank pairs the columns split four and two, and the band
+       lies off the die centre. At channels of 20.66 um the inner west
+       column covers the die centre (x 94.7 to 111.4 um), so a root gate
+       there has no rows. The plan's farthest sinks at about 280 um, as in
+       release 1.0, compare with release 1.0's empty corner, where its
+       farthest flops were about 194 um from the root and its latest sink
+       arrived at 329.1 ps. Macro clock pins at the column ends would be
+       about 262 um away.
+     - medium
+     - The root gate stands on the band's centre line at mid-height, with
+       18.38 um channels that leave the band from 106.9 to 163.9 um. Macro
+       clock pins point toward mid-height. Each bank's logic and its reader
+       stand in short boxes of its channel at mid-height, and each macro's
+       clock driver on its channel's rows beside its pin.
+     - Trial trees on each floorplan (run r33), insertion at most 350 ps at
+       SS and skew at most 80 ps. The floorplan rule root_gate, and
+       check-final's insertion and skew at SS and FF on the routed design
+       (run r34)
+   * - T3
+     - The plan bounds every port's timing model at 5 ps more slack than
+       the block, but since release 1.0 (r14) the models read up to 34.3 ps
+       more at ``hrdata`` and 102 to 269 ps more at the reset pins, since
+       the model keeps the bound at the pin and loses the wire inside. With
+       ``core_rst_n`` on the east edge and the register file's synchronizer
+       in the band, the excess recurs, so the bound cannot be met as
+       written.
+     - medium
+     - The bound is 5 ps at every port but ``hrdata`` and the two reset
+       pins. For those the integration notes give each port's excess, its
+       cause and the parent's share of the reset bound.
+     - The parent check of ``make tall-views`` fails above 5 ps at any
+       other port (``model_excess_limit``), and prints the excess at the
+       exempt ones (run r34)
+   * - T4
+     - The plan asks 16.16 um of channel for rows. Macros sit on the
+       0.054 um site grid, so the nearest channel is 16.166 um and leaves
+       259 sites (13.986 um) between the halos, under the 14 um row
+       minimum. The rows are removed and the bank logic has nowhere to
+       stand.
+     - low
+     - At least 16.22 um, which leaves 260 sites (14.04 um). The channels
+       are 18.38 um, with rows of 16.2 um.
+     - The floorplan rule channel_rows on every channel that holds bank
+       logic (``make tall-check-floorplan``), seen to fail on a channel row
+       of 11.988 um
+   * - T5
+     - Three premises were wrong: release 1.0's band is 46.38 um (214.38 um
+       less two 84 um rows), not 50.2 um; a column holds three record and
+       two decision macros (340.32 um), not two and two, which read
+       literally leaves a pair six slots for a seven-macro bank; and the LEF
+       allows R90, so upright columns are a choice, not a rule.
+     - low
+     - Wording corrected: a band of at least 46.4 um, three and two, and
+       upright by choice, because rotated M4 pins would be reached from M5
+       alone.
+     - The floorplan record's figures (floorplan document, Derivative T)

@@ -276,3 +276,174 @@ The block uses M1 to M7 and nothing above. M1 carries the cell pins and the
 rails. The router routes signals on M2 to M7 and the clock on M4 to M7.
 Pins are on M4 (west and east) and M5 (north and
 south), and the supply straps are on M5, M6 and M7.
+
+Derivative T (release 2.0)
+--------------------------
+
+Release 2.0 is laid out anew for a tall slot with the data flowing south to
+north. The figures below are those of the layout of run r35 (``make tall``,
+``flow/floorplan_tall.tcl`` with the settings of ``flow/tall.tcl``), from its
+floorplan, pins and trial-tree reports.
+
+Outline and columns
+~~~~~~~~~~~~~~~~~~~
+
+The die is 217.944 x 348.570 um (75,969 um2, 1.599 times as high as wide),
+and the core 213.624 x 344.250 um (3,956 sites by 1,275 rows) inside
+2.16 um margins. Utilization is 52.0% at the synthesized cell area with scan
+flops (6,667 um2) and 31,601 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x (um)
+     - pins face
+     - macros, south to north
+   * - 1
+     - 2.160 to 18.880
+     - east (MY, R180)
+     - bank 0 words 0, 1, 2, 3
+   * - 2
+     - 37.260 to 53.980
+     - west (R0, MX)
+     - bank 0 words 4, 5, an empty slot, word 6
+   * - 3
+     - 55.080 to 71.800
+     - east
+     - bank 1 words 0, 1, 2, 3
+   * - 4
+     - 90.180 to 106.900
+     - west; the decision macros east
+     - bank 1 words 4, 5, 6, decision macros 0 and 1
+   * - 5
+     - 163.944 to 180.664
+     - east; the decision macro west
+     - bank 2 words 4, 5, an opening at mid-height, word 6, decision
+       macro 2
+   * - 6
+     - 199.044 to 215.764
+     - west
+     - bank 2 words 0, 1, 2, 3
+
+Each column is filled from the south edge and from the north edge with
+1.08 um between macros, so its spare height (6.09 um in a full column) lies
+at mid-height, where the clock pins point. There the rows run across the
+whole die, 3.9 um high, and carry clock buffers and spare groups. Columns 2
+and 3 stand back to back 1.1 um apart, a gap that is blocked.
+
+Channels and band
+~~~~~~~~~~~~~~~~~
+
+The three channels are 18.380 um between the macros (bank 0 from 18.880 to
+37.260 um, bank 1 from 71.800 to 90.180 um, bank 2 from 180.664 to
+199.044 um). With the 1.08 um halos each keeps rows of 16.200 um, over the
+14 um that a row needs for its taps. The band runs from 106.900 to
+163.944 um, 57.0 um against release 1.0's 46.4 um.
+
+In each channel the bank's logic (its bus register, flops and read mux)
+stands in a box from 164.70 to 183.87 um, centred at mid-height, and its
+record reader in a box above it to about 203.3 um. The rest of the channel
+takes only the spare groups and the buffers that later steps leave on a
+macro. The farthest read data pin of a record macro is 181.6 um from its mux
+in a straight line and 206.5 um of routed wire (``make tall-mux-reach``).
+With the mux free along the channel it was 217 and 263 um (run r34).
+
+The register file stands in a region of 28.5 x 15.7 um at the band's west
+edge about mid-height, the capture and its FIFO in a region across the band
+at its south end, by the receive pins.
+
+Crossings on M6
+~~~~~~~~~~~~~~~
+
+A wire crosses a column east to west on M6 alone. The M6 straps leave 4,606
+free tracks over the core height. The global route of the trial tree gives
+the nets that cross each column on M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - nets crossing
+     - share of the free tracks
+   * - 1
+     - 31
+     - 0.7%
+   * - 2
+     - 44
+     - 1.0%
+   * - 3
+     - 82
+     - 1.8%
+   * - 4
+     - 171
+     - 3.7%
+   * - 5
+     - 81
+     - 1.8%
+   * - 6
+     - 8
+     - 0.2%
+
+The global route has no overflow. Its tightest spot, 117% of what detailed
+routing can fill, is at the west edge of column 4 by mid-height, where bank
+1's macro pins meet the rows of its boxes. Detailed routing ended with no
+violation.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge and span (um)
+     - layer
+   * - receive (15)
+     - south, 108.972 to 123.756 at 1.056 um, from the die's centre line
+     - M5, 0.168 um deep
+   * - decoder (22)
+     - north, 108.972 to 131.148 at 1.056 um
+     - M5, 0.168 um deep
+   * - AHB and ``irq`` (96)
+     - west, within 119.3 to 229.3
+     - M4
+   * - ``core_clk``
+     - east, at mid-height (173.9)
+     - M4
+   * - scan inputs, ``scan_clk``, ``scan_en``
+     - east, within 142.8 to 172.8
+     - M4
+   * - scan outputs, ``core_rst_n``, ``test_mode``
+     - east, within 175.8 to 205.8
+     - M4
+
+The receive and decoder pins reach 0.168 um into the die so that a parent's
+via stack from above finds an M8 track inside the pin: the die's height is
+0.01 um over a whole M8 pitch, and a 0.084 um pin on the north edge held only
+the track at the edge (run r34).
+
+Clock roots and keep-outs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core mux and root gate stand on the band's centre line at mid-height
+(135.4 um, 171.2 and 174.2 um), the receive mux and root gate at the band's
+south end by ``rx_clk`` (116.3 um), and the AHB mux at the band's west edge
+level with ``hclk`` (119.6 um). Keep-outs are release 1.0's: 2.16 um die
+margins, 1.08 um macro halos, and the power grid's 0.54 um halo. The back to
+back gap of columns 2 and 3 is blocked.
+
+Spare cells
+~~~~~~~~~~~
+
+81 groups of revision B's kind (891 cells with their tie cells) stand on a
+30 um grid laid over every row area: the band, the three channels and the
+mid-height rows. Every row lies within 19.75 um of a group. The groups in the
+channels join the channels' regions.
+
+Power grid and IR
+~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's by layer, width and pitch (Power grid, above), and
+its M7 straps, the block's supply pins, now run the long way. The IR limit
+and the macro currents are release 1.0's (IR budget, above).

@@ -11,6 +11,72 @@ flow built the layout. The block's own figures come from ``make
 check-final``, ``make idle-ratio`` and ``make views`` on the layout of r14,
 and each line names the one it came from.
 
+Release 2.0: derivative T
+-------------------------
+
+Release 2.0 is a new layout of release 1.4's function for a second SoC's
+tall slot, at release 1.0's constraints (``core_clk`` at 1.0 ns). It does
+not drop into the slot of any earlier release. The figures below come from
+``make tall-views``, ``make check-final`` and ``make idle-ratio`` on the
+layout of run r35, whose views are in ``build/tall/views/``.
+
+- Outline. The die is 217.944 x 348.570 um, 1.599 times as high as wide. The
+  block uses M1 to M7, and M8 and above are free over it.
+- Pins. Receive (``rx_*``) on the south edge and the decoder link
+  (``dec_*``) on the north edge, each on M5 from the die's vertical centre
+  line (108.972 um) east at 1.056 um, in a fixed order: ``rx_rst_n``,
+  ``rx_data[5:0]``, ``rx_clk``, ``rx_data[11:6]``, ``rx_frame``, and
+  ``dec_ready``, ``dec_valid``, ``dec_first``, ``dec_last``,
+  ``dec_decision[1:0]``, ``dec_sample[15:0]``. These pins reach 0.168 um
+  into the die. AHB (``h*``, ``irq``) on M4 on the west edge within 119.3 to
+  229.3 um. Core and test on M4 on the east edge, ``core_clk`` at
+  mid-height (173.9 um), the scan inputs, ``scan_clk`` and ``scan_en``
+  below it within 142.8 um, and the scan outputs, ``core_rst_n`` and
+  ``test_mode`` above it within 205.8 um. The west and east pins stand in
+  front of macro columns, so their wires cross the columns on M6. The
+  abstract routed in a parent with every pin wired from its edge and, in
+  mode above, 41 pins reached from M8 and M9, with no violation in either.
+- Clock tree. ``core_clk`` runs 77 um from the pin to its mux and root gate
+  on the band's centre line. Insertion is 301.8 ps at SS with the root
+  gates, and skew is 54.0 ps at SS and 44.0 ps at FF over 6,871 sinks, the
+  24 SRAM clock pins among them (``make check-final``). The SDC's port
+  budgets count from ``u_adapt.copy1[0][45]``'s clock pin, whose arrival at
+  SS is 282.3 ps late and 241.2 ps early.
+- Receive lanes. Data minus ``rx_clk`` at the capture flops is at most
+  30.9 ps at SS and 14.3 ps at FF, and the lanes spread by 6.5 and 3.6 ps
+  (``make check-final``; each lane's figure is in the hand-off note).
+- Scan chains. 16 chains of 486 to 489 cells, 17 lockup latches, stitched
+  again after the tree by clock leaf and place (``reports/scan_chains_cts.tsv``
+  of the build). The scan shift simulation of the final netlist passed on
+  all 16 chains in 1,006 shift cycles.
+- Resets. Inside the block the wires from the pins to the synchronizers take
+  up to 235.0 ps for ``core_rst_n`` and 136.8 ps for ``rx_rst_n`` at SS
+  (model minus block at the pins, parent check). A parent keeps its own part
+  of the 1.0 ns bound under 760 ps for ``core_rst_n`` and under 860 ps for
+  ``rx_rst_n`` at SS.
+- Timing models. Their delay arcs are at nominal delay, so a parent must
+  derate the model instance as it derates any cell. With that, every port's
+  model reads at most 1.3 ps more slack than the block at SS, TT and FF, and
+  up to 21.2 ps less. Every ``hrdata`` bit reads less slack than the block,
+  by 11.3 ps or more, so it has no excess. The two reset pins read 84.7 to 235.0 ps more from FF to SS,
+  because the model keeps the bound at the pin and loses the wire inside
+  (Resets, above).
+- Netlist and SPEF. Read back with ``mrc_func.sdc``, 53,665 of 54,530
+  drivers are annotated, the rest being outputs of no load (the spare
+  cells' among them). The worst setup is +15.8, +140.6 and +170.2 ps and
+  the worst hold +30.9, +18.1 and +11.5 ps at SS, TT and FF. With
+  ``mrc_shift.sdc`` at SS, setup is +779.2 ps and hold +30.9 ps.
+- Power and IR. On the workload at TT the block draws 137.6 mW, of which
+  124.1 mW are the SRAMs' (estimate, sign-off r35). The standard cells draw
+  13.42 mW on the workload and 0.463 mW idle, an idle ratio of 3.45%
+  (estimate). The IR drop is 0.51% per rail (3.55 mV, estimate), which
+  leaves the SoC's grid 2.49% of the 3% limit.
+- What differs from release 1.4 for a parent. The outline, pin edges, pin
+  order and the abstract are new, and so are the timing models, the SPEF
+  and the chains. The core period is 1.0 ns, not 0.909 ns, so the decoder
+  link and the crossings keep release 1.0's budgets. Function, registers and
+  the ID value are release 1.4's.
+
 Release 1.4: metal fix B1
 -------------------------
 
@@ -935,8 +1001,9 @@ The shift SDC is read at SS alone, where its reference pins were chosen.
 Known weaknesses
 ----------------
 
-Release 1.4 is the current release. Each item names the release it concerns
-and the run its figure comes from.
+Release 1.4 is the current release for the first SoC's slot, and release
+2.0 (derivative T) is a new layout for the second SoC's. Each item names the
+release it concerns and the run its figure comes from.
 
 - The thinnest margins of release 1.4 are hold at FF, +11.6 ps in both
   modes, and setup at SS, +15.1 ps in func (sign-off of run r31, repeated by
@@ -974,6 +1041,18 @@ and the run its figure comes from.
   1.0, a copy with the gate held open gave an idle ratio of 4.76%, under the
   15% limit, so no check catches that fault. No later release was measured
   with the gate held open.
+- The timing models are written with their delay arcs at nominal delay, as
+  run r34 found on derivative T's, and the same script writes every
+  release's models, although their notes above took them as derated. The comparisons of releases 1.0 to 1.4 above were taken
+  with no derate on the model instance in the parent and were not measured
+  again. A parent should derate the model instance as it derates any cell.
+  For release 2.0 the comparison was made that way (Release 2.0, above).
+- In releases 1.0 to 1.4 the scan flop swap rebuilt every flop outside its
+  region, so the receive and bank regions held only their combinational
+  cells, and the flops were placed freely (run r33). Their layouts signed
+  off as built. Release 2.0 keeps the flops in their regions.
+- The thinnest margins of release 2.0 are hold at FF, +11.6 ps in both
+  modes, and setup at SS, +15.9 ps in func (sign-off of run r35).
 - The port budgets of release 1.2 count from a ``core_clk`` arrival about
   30 ps earlier at SS than that of release 1.1 (views of the layout of run
   r20). A parent balanced to release 1.1 must move its tree for the grade,

@@ -3,7 +3,10 @@ Crowthorne-MRC interface
 
 This is what is seen at the ports and registers of ``mrc``. It is meant to be
 verified from: every outcome below is exact unless it says that the order is
-free.
+free. Release 2.0 (derivative T, a new layout for a tall slot) has release
+1.4's ports, registers and behaviour exactly, so firmware cannot tell the
+two apart by their registers. Its pins lie on other edges (integration
+notes, Derivative T).
 
 Ports
 -----
@@ -203,7 +206,8 @@ ignored on write.
      - identification. [31:8] 0x4D5243. [7:0] the register file's fix level,
        0x01 in releases 1.0 to 1.3 and 0x02 from release 1.4. Releases 1.0
        and 1.1 both read 0x01 and differ at 0x02C, which gives ERROR on 1.0
-       and OKAY on 1.1
+       and OKAY on 1.1. Release 2.0 (derivative T) reads 0x4D524302 as
+       release 1.4 does
    * - 0x004
      - CMD
      - WO, reads 0 from release 1.4

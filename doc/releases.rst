@@ -1,10 +1,12 @@
 Releases
 ========
 
-``mrc`` has been handed off four times. Release 1.0 is the first layout at a
+``mrc`` has been handed off five times. Release 1.0 is the first layout at a
 1.0 GHz core clock. Release 1.1 adds the CHANGES register to it by a
 functional ECO. Release 1.2 is a 1.1 GHz grade of release 1.1 for the same
-slot, and release 1.3 is that grade laid out anew as revision B. Each release
+slot, release 1.3 is that grade laid out anew as revision B, and release 1.4
+is a metal fix of revision B. Release 2.0, derivative T, lays release 1.4's
+function out anew at 1.0 GHz for a second SoC's tall slot. Each release
 is a configuration of the sign-off command, built by make from this
 repository, and only its SIGNOFF PASS with the release bars counts as signed
 off. Figures that rest on the typical-only SRAM views are estimates.
@@ -718,3 +720,53 @@ These stay open for release 1.4:
 - The router's scratch check cannot judge a branch's landing on its own
   net, so the sign-off's routing and DRC checks are the only judges of the
   spliced wiring.
+
+Release 2.0: derivative T
+-------------------------
+
+Release 2.0 is release 1.4's function laid out anew for a second SoC's slot,
+1.6 times as high as it is wide, with receive to the south, the decoder to
+the north and AHB to the west (``make tall``, configuration ``mrc-tall``).
+It runs ``core_clk`` at 1.0 ns with release 1.0's constraints and uses
+revision B's methods from its first run. The floorplan document, the
+specification and the integration notes each have a section on it, and its
+hand-off note is `Hand-off note, release 2.0 <handoff-2.0.rst>`__.
+
+.. image:: images/mrc_tall_routed.png
+   :width: 220
+   :alt: Routed layout of derivative T, coloured by unit, with the spare
+         groups as black squares
+
+The picture is the routed layout of run r35. The macro columns stand along
+the west and east edges. The capture (orange) stands by the receive pins at
+the south end of the band, and the decision store, output and control
+(teal) by the decoder pins at the north end. Each bank's logic and its
+reader (blue) stand in their channel at mid-height. Between them the placer
+put the equalizer (green) and adaptation (yellow) south of mid-height and
+the aligner (purple) north of it, beside the Viterbi detector (red), with no
+region holding those units.
+
+The floorplan was judged by nine trial trees before any routing (run r33),
+and five layouts were routed (run r34). They decided these points:
+
+- Each bank's logic and its record reader stand in short boxes of its
+  channel at mid-height, by the root and the rows that cross the die there.
+  Spread along the channels, clock-gated groups of 128 flops spanned up to
+  160 um and made the latest sinks, and read mux gates at the channel ends
+  put macro pins 217 um from their mux.
+- The scan flops keep their regions, which the shared flop swap had
+  dropped in every earlier release.
+- The fast AO22x2 and the ICGx4 stand at the core root, 77 um of wire from
+  the ``core_clk`` pin.
+- Receive and decoder pins stand in a fixed order from the die's centre
+  line, 0.168 um deep, so that a parent's via stack from above finds a
+  track on them.
+- The parent check derates the timing model as any cell, since the model's
+  delay arcs are nominal. With that the model reads at most 1.3 ps more
+  slack than the block at any port but the reset pins.
+- No synchronizer's first stage hands on to a lockup latch in the chains
+  stitched after the tree.
+
+Run r35 passed every check of the sign-off command but the record check,
+whose rows did not exist yet. Run r36 built the same layout again and wrote
+them.

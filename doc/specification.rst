@@ -951,3 +951,116 @@ Its goals are setup at SS and hold at FF of +10 ps or better in both modes,
 no cell added, removed, moved or resized, and at most 100 rerouted nets.
 ``make signoff`` runs it after the four earlier configurations. Releases 1.0
 to 1.3 stay buildable, with their final DEFs unchanged.
+
+Derivative T, a tall outline (release 2.0)
+------------------------------------------
+
+Release 2.0 (configuration ``mrc-tall``, built by ``make tall``) places the
+engine in a second SoC's slot, 1.6 times as high as it is wide, with the
+analog front end to the south, the LDPC decoder to the north and the AHB
+fabric to the west. Its function is release 1.4's, and firmware cannot tell
+the two apart by their registers (ID reads 0x4D524302 in both). Its timing is
+release 1.0's at 1.0 ns: the same clocks, uncertainties, port budgets, modes,
+crossings and reset bounds (``constraints/mrc_func.sdc`` and
+``mrc_shift.sdc``). It is a new layout, not a change to an earlier one, and
+uses revision B's methods (Revision B of the 1.1 GHz grade) from its first
+run. SRAM figures are estimates, because the macros have typical-only timing
+models.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 217.944 by 348.570 um (75,969 um2, 1.599 times as high as wide),
+with a core of 3,956 sites by 1,275 rows inside 2.16 um margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - ports
+     - span and layer
+   * - receive
+     - south, from the die's centre line east
+     - ``rx_rst_n``, ``rx_data[5:0]``, ``rx_clk``, ``rx_data[11:6]``,
+       ``rx_frame``, in that order
+     - 108.972 to 123.756 um at 1.056 um, M5
+   * - decoder
+     - north, from the die's centre line east
+     - ``dec_ready``, ``dec_valid``, ``dec_first``, ``dec_last``,
+       ``dec_decision[1:0]``, ``dec_sample[15:0]``, in that order
+     - 108.972 to 131.148 um at 1.056 um, M5
+   * - AHB-Lite
+     - west
+     - ``h*``, ``irq``
+     - 119.3 to 229.3 um, M4
+   * - core and test
+     - east
+     - ``core_clk`` at mid-height; ``scan_in``, ``scan_clk`` and ``scan_en``
+       below it; ``scan_out``, ``core_rst_n`` and ``test_mode`` above it
+     - 142.8 to 205.8 um, M4
+
+The receive and decoder pins reach 0.168 um into the die, so that a parent's
+via stack from above lands on an M8 track inside the pin on either edge.
+
+Floorplan
+~~~~~~~~~
+
+The data flow runs south to north: the capture by the receive pins at the
+south end of the band, the record store and readers at mid-height, and the
+detector, the decision store and the output unit by the decoder pins. The
+aligner, the equalizer and the adaptation are left to the placer, which puts
+the equalizer and adaptation just south of mid-height and the aligner just
+north of it (run r35). The macros stand upright (R0, MY, MX or R180) in six
+columns, four on the west side and two on the east, each column filled from
+the south edge and from the north edge so that any spare height is left at
+mid-height. Each bank's seven macros stand around one channel, four in the
+pair's outer column and three in its inner column, with their pins facing
+the channel. The three decision macros take the north end of the two columns
+that face the band, turned to face it.
+
+The channels are 18.38 um between the macros, which leaves rows of 16.2 um
+between the halos. The band runs from 106.900 to 163.944 um (57.0 um, against
+release 1.0's 46.4 um). In each channel the bank's logic (its bus register,
+flops and read mux) stands in a box centred at mid-height and the record
+reader in a box above it. The rest of the channel holds only spare cells and
+the buffers that later steps put there. Only the reader's samples, the
+capture's write bus and the bank's controls cross the columns, on M6. The
+register file stands in a region at the band's west side by mid-height, so
+that only the AHB wires cross the west columns. Each figure is in the
+floorplan document (Derivative T).
+
+Clocking
+~~~~~~~~
+
+``core_clk`` enters at mid-height on the east edge and runs 77 um to its mux
+and root gate on the band's centre line at mid-height, which the flow places
+and holds. The mux and gate are the kit's fast AO22x2 and ICGx4
+(``clock_root_masters``), since the slow AO22x2 and ICGx2 took 83 ps there
+against 59 ps (run r33). The macros' clock pins point toward mid-height, and
+each macro's clock driver stands on its channel's rows beside the pin. The
+receive mux and root gate stand at the band's south end by ``rx_clk``, and
+the AHB clock mux at the band's west edge level with ``hclk``. The bounds
+are release 1.0's: ``core_clk`` insertion at most 350 ps at SS with the root
+gates, and skew at most 80 ps at SS and FF over the flops, the always-on
+flops and the SRAM clock pins.
+
+Methods and bounds
+~~~~~~~~~~~~~~~~~~
+
+Timing on extracted wires reads OpenROAD's extraction, the chains are
+stitched again after the tree by leaf and place, and the spare groups are
+revision B's, on a 30 um grid over every row with every row within 30 um of
+a group. The hold margins are revision B's by endpoint class, with 2 ps more
+hold uncertainty at the SRAM clock pins (14 ps), because the bank's write
+data reach its macros over nets of up to 170 um. The last ECO round fails
+below the 10 ps hold goal, and check-final bounds the hold delay cells at
+3,200.
+
+``mrc-tall`` (``signoff/mrc_tall.toml``) includes the locked limits of the
+tall slot: release 1.0's limits at 1.0 ns, at most 18,500 bench cycles a
+pass, a die of at most 76,000 um2 with a height over width of 1.57 to 1.63,
+and a cell area of at most 7,500 um2 with the spare cells. Its goals are
+setup at SS and hold at FF of +10 ps or better in both modes. ``make
+signoff`` runs it after the five earlier configurations, and releases 1.0
+to 1.4 stay buildable with their final DEFs unchanged.

@@ -26,6 +26,7 @@ RATIO_LINE = re.compile(r"idle_ratio ([\d.]+)$")
 VERDICT_LINE = re.compile(r"idle_ratio: PASS, at most ([\d.]+)%$")
 FAIL_LINE = re.compile(r"idle_ratio: FAIL, ")
 PARASITICS_LINE = re.compile(r"idle_ratio: parasitics for \d+ of \d+ drivers")
+OPEN_OUTPUTS_LINE = re.compile(r"idle_ratio: \d+ unannotated drivers have no load and are counted apart$")
 PERIOD_LINE = re.compile(r"idle_ratio: core_clk period ([\d.]+) ps in \S+, simulations at ([\d.]+) ps$")
 LIBRARY_LINE = re.compile(r"asap7sc7p5t_\w+?_(SS|TT|FF)_nldm")
 
@@ -124,7 +125,7 @@ def idle_figures(logs):
             continue
         if FAIL_LINE.match(line):
             raise LogError(f"{path}:{number}: the check failed: {line}")
-        if GROUPS_LINE.match(line) or PARASITICS_LINE.match(line):
+        if GROUPS_LINE.match(line) or PARASITICS_LINE.match(line) or OPEN_OUTPUTS_LINE.match(line):
             continue
         raise LogError(f"{path}:{number}: unparsed line: {line}")
     for window in ("idle", "workload"):
