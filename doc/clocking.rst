@@ -256,3 +256,20 @@ tighter than in function. Sign-off holds each mode by case analysis.
 
 Every crossing between the functional clocks is bounded at 1.0 ns with the
 clock latency ignored and has no hold check. There are no clock groups.
+
+Derivative T (release 2.0)
+--------------------------
+
+Release 2.0 keeps the clocks, muxes, root gates, modes and crossings above,
+at release 1.0's periods, but places them for its tall outline. The
+``core_clk`` pin is at mid-height on the east edge, 77 um of wire from its
+mux and root gate, which stand on the logic band's centre line at
+mid-height. There the flow gives them the kit's fast ``AO22x2`` and
+``ICGx4`` in place of the slow ``AO22x2`` and ``ICGx2``, which took 83 ps
+for the pair against 59 ps (run r33). The ``rx_clk`` mux and gate stand at
+the band's south end beside ``rx_clk``, and the ``hclk`` mux at the band's
+west edge level with ``hclk``. The macros' clock pins point toward
+mid-height, and each macro's clock driver stands on its channel's rows
+beside the pin. Insertion is 301.8 ps at SS and skew 54.0 ps at SS and
+44.0 ps at FF (run r35). The specification's section on derivative T gives
+the rest.

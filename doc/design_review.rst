@@ -734,8 +734,8 @@ earlier builds, chains, resets and root gates.
        clock driver on its channel's rows beside its pin.
      - Trial trees on each floorplan (run r33), insertion at most 350 ps at
        SS and skew at most 80 ps. The floorplan rule root_gate, and
-       check-final's insertion and skew at SS and FF on the routed design
-       (run r34)
+       check-final's insertion and skew at SS and FF on the routed design,
+       301.8 ps and 54.0 and 44.0 ps (run r35)
    * - T3
      - The plan bounds every port's timing model at 5 ps more slack than
        the block, but since release 1.0 (r14) the models read up to 34.3 ps
@@ -750,7 +750,8 @@ earlier builds, chains, resets and root gates.
        cause and the parent's share of the reset bound.
      - The parent check of ``make tall-views`` fails above 5 ps at any
        other port (``model_excess_limit``), and prints the excess at the
-       exempt ones (run r34)
+       exempt ones. It failed 22 ports in run r34, where the model was
+       taken without derates, and passed in run r35 at +1.3 ps at most
    * - T4
      - The plan asks 16.16 um of channel for rows. Macros sit on the
        0.054 um site grid, so the nearest channel is 16.166 um and leaves

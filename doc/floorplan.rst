@@ -345,9 +345,29 @@ In each channel the bank's logic (its bus register, flops and read mux)
 stands in a box from 164.70 to 183.87 um, centred at mid-height, and its
 record reader in a box above it to about 203.3 um. The rest of the channel
 takes only the spare groups and the buffers that later steps leave on a
-macro. The farthest read data pin of a record macro is 181.6 um from its mux
-in a straight line and 206.5 um of routed wire (``make tall-mux-reach``).
-With the mux free along the channel it was 217 and 263 um (run r34).
+macro. The farthest read data pin of each mux (``make tall-mux-reach``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mux
+     - straight line (um)
+     - routed wire (um)
+   * - bank 0
+     - 181.2
+     - 206.5
+   * - bank 1
+     - 181.6
+     - 206.1
+   * - bank 2
+     - 180.2
+     - 202.5
+   * - decision store
+     - 73.2
+     - 73.7
+
+With the bank's mux free along the channel it was 217 um and 263 um of wire
+(run r34).
 
 The register file stands in a region of 28.5 x 15.7 um at the band's west
 edge about mid-height, the capture and its FIFO in a region across the band
@@ -446,4 +466,6 @@ Power grid and IR
 
 The grid is release 1.0's by layer, width and pitch (Power grid, above), and
 its M7 straps, the block's supply pins, now run the long way. The IR limit
-and the macro currents are release 1.0's (IR budget, above).
+and the macro currents are release 1.0's (IR budget, above). The sign-off
+measured 0.43% on VDD and 0.51% on VSS (3.55 mV) with every macro active
+(estimates, run r36), which leaves 2.49% of the 3% limit to the SoC's grid.
