@@ -28,7 +28,10 @@ the same layout built again from a clean build folder (final DEF 013cfae1
 again), wrote those figures with ``--record``. ``make check-final``, ``make
 idle-ratio``, the scan shift simulation of every chain, the reset simulation,
 the floorplan rules and ``make tall-views`` with its parent check gave a
-pass on each.
+pass on each. The release run r37 (``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of commit d25f205) ended SIGNOFF PASS with the release bars
+for all six configurations, with the final DEFs of r14, r17, r20, r29, r31
+and r35 rebuilt byte for byte.
 
 The thinnest margins are hold at FF, +11.6 ps in both modes, and setup at
 SS, +15.9 ps in func and +783.2 ps in shift. The ``core_clk`` insertion at

@@ -769,4 +769,14 @@ and five layouts were routed (run r34). They decided these points:
 
 Run r35 passed every check of the sign-off command but the record check,
 whose rows did not exist yet. Run r36 built the same layout again and wrote
-them.
+them. Release 2.0 was released by run r37 on commit d25f205, with all six
+configurations SIGNOFF PASS and their final DEFs rebuilt byte for byte.
+
+These stay open for release 2.0:
+
+- The chains are stitched again inside the clock tree stage and fill is
+  placed in the final stage, not in stages of their own.
+- The farthest read data pin is 206.5 um of wire from its mux (181.6 um in
+  a straight line), over the plan's 180 um.
+- The aligner's place north of the equalizer is the placer's, not a
+  region's.

@@ -437,5 +437,19 @@ both modes at SS, TT and FF; its hold column is mode func at FF.
      - 47,186
      - 7,272
 
+   * - `r37 <r37-release.rst>`_
+     - d25f205
+     - release run of all six configurations: SIGNOFF PASS each with the
+       release bars, final DEFs of r14, r17, r20, r29, r31 and r35 byte for
+       byte, every own check passed
+     - +15.9 (derivative T), +15.1, +17.4, +18.2
+     - 0
+     - +15.1
+     - +11.6 ps (derivative T, revision B and the fix)
+     - 0
+     - 0 (beyond stock rules)
+     - 47,186 (derivative T)
+     - 7,272 (derivative T)
+
 Checks written by the project are listed in `checks.rst <checks.rst>`_ with
 the bad input that each was seen to fail on.
