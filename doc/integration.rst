@@ -1063,6 +1063,7 @@ Firmware sequence
 -----------------
 
 1. After any reset, wait for STATUS.CORE_READY to be 1, then set IRQ_EN.
+   After an rx reset, wait four ``rx_clk`` cycles before writing CAPTURE.
 2. With STATUS.BUSY at 0, write CONFIG, ALIGN, TARGET and the COEF registers.
 3. For each record (the center read is record 1), write CMD with OP CAPTURE
    and its RECORD, wait for DONE, check CAPTURE_ERR and the OVERRUN bit of
@@ -1076,7 +1077,10 @@ Firmware sequence
    issue it again. On REFUSED, check BUSY, CORE_READY, the command fields and
    LEN1.
 
-Arming a capture takes about 50 ns from the CMD write: the command crossing,
-the opening of the receive gate and the FIFO flush (the sizes and margins,
-Capture FIFO). Firmware therefore writes CAPTURE at least 100 ns before the
-sector's frame starts. A capture armed too late waits for the next frame.
+Arming a capture takes at most 12 ``rx_clk`` cycles and 13 core cycles from
+the end of the CMD write's data phase: the command crossing, the opening of
+the receive gate, the FIFO flush and the arm's crossing (the sizes and
+margins, Capture FIFO). Firmware therefore writes CAPTURE at least 100 ns,
+and at least 20 ``rx_clk`` cycles, before the sector's frame starts, which
+also covers synchronizers that resolve late. A capture armed too late waits
+for the next frame.

@@ -148,10 +148,10 @@ Receive lanes
 -------------
 
 Each lane is valid from 250 ps before to 250 ps after each ``rx_clk`` edge at
-the pins. The rising edge carries samples 4m (``rx_data[5:0]``) and 4m + 1
-(``rx_data[11:6]``), the falling edge 4m + 2 and 4m + 3. ``rx_frame`` is
-sampled on both edges with its samples. Capture rules are in the
-specification's Capture section.
+the pins. A frame may start on either edge. Its first edge carries samples 0
+(``rx_data[5:0]``) and 1 (``rx_data[11:6]``), and each later edge the next
+two. ``rx_frame`` is sampled on both edges with its samples. Capture rules
+are in the specification's Capture section.
 
 Decoder link
 ------------
@@ -175,15 +175,19 @@ one wait state before its response, OKAY or ERROR. An ERROR response takes
 two cycles, the first with ``hreadyout`` 0, as the protocol requires, and the
 write is dropped. The following give ERROR:
 
-- ``hsize`` other than 2, or an address that is not word aligned
+- ``hsize`` other than 2, or an address that is not word aligned. These two
+  cases give ERROR at once, without the wait state of a CMD write, and set no
+  STATUS bit
 - an address not in the map below, read or write. In release 1.0 this
   includes 0x02C, which release 1.1 maps to CHANGES
 - a write to a read-only register
 - a write to CONFIG, ALIGN, TARGET or a COEF register while STATUS.BUSY is 1
 - a command that is refused (see CMD), which also sets STATUS.REFUSED
 
-While ``hresetn`` is 0, ``hreadyout`` is 1 and ``hresp`` is 0. The register
-file takes a transfer in the first cycle after ``hresetn`` rises.
+From the first ``hclk`` edge that samples ``hresetn`` at 0 until it rises,
+``hreadyout`` is 1 and ``hresp`` is 0. In the cycle in which ``hresetn``
+falls, they still show the response in progress. The register file takes a
+transfer in the first cycle after ``hresetn`` rises.
 
 Registers
 ---------
@@ -212,11 +216,11 @@ ignored on write.
      - CMD
      - WO, reads 0 from release 1.4
      -
-     - [1:0] OP: 1 CAPTURE, 2 RUN, other values refused. [5:4] RECORD for
-       CAPTURE, 3 refused. From release 1.4 a read with ``hsize`` 2 gives
-       OKAY with 0 and no wait state. Releases 1.0 to 1.3 answer it with
-       ERROR. A read with another ``hsize`` or an unaligned address gives
-       ERROR in every release
+     - [1:0] OP: 1 CAPTURE, 2 RUN, other values refused. [5:4] RECORD, used
+       by CAPTURE alone, which refuses 3. From release 1.4 a read with
+       ``hsize`` 2 gives OKAY with 0 and no wait state. Releases 1.0 to 1.3
+       answer it with ERROR. A read with another ``hsize`` or an unaligned
+       address gives ERROR in every release
    * - 0x008
      - STATUS
      - RO, W1C
@@ -269,7 +273,13 @@ ignored on write.
 
 STATUS.BUSY is 1 from the CMD write that starts a command until the AHB side
 has seen the core's done event. CORE_READY is 0 during a core reset and until
-the AHB side has acknowledged it.
+the AHB side has acknowledged it. BUSY falls on the ``hclk`` edge that sets
+DONE or ABORTED.
+
+CORE_READY falls on the second ``hclk`` edge after ``core_rst_n`` falls. A CMD
+write whose wait state ends before then is taken, and then dropped with
+ABORTED. CORE_READY rises within 5 core_clk and 6 ``hclk`` cycles after
+``core_rst_n`` rises.
 
 ``irq`` is 1 while any STATUS bit enabled in IRQ_EN is 1.
 
@@ -310,15 +320,24 @@ DONE, updates OFFSETS and, from release 1.1, CHANGES, and copies the adapted
 accumulators into the COEF registers. These registers and STATUS.DONE change
 on the same ``hclk`` edge, and ``irq`` rises on it when its cause is enabled.
 
+DONE follows the ``rx_clk`` edge that ends a captured record within 1
+``rx_clk``, 14 core_clk and 3 ``hclk`` cycles, and the transfer of a RUN's
+last beat within 7 core_clk and 3 ``hclk`` cycles. These bounds, and that of
+CORE_READY under Registers, count the synchronizer stages of the RTL. A
+synchronizer that resolves late adds one edge of its clock, so a firmware
+time-out allows one more cycle of each clock.
+
 A command's timing counts from the ``hclk`` edge that ends its CMD write's
 data phase, after the wait state: CMD is written on that edge. The first
-beat of a RUN follows a fixed number of core_clk edges after it, when it lies
-clear of core_clk edges, and one more when the command finds the core root
-gate closed. The specification's Root gate latency section gives the edges
-on which the gate closes and on which a command's request reaches it.
+beat of a RUN follows it after a number of core_clk edges that depends on
+ALIGN.PAIRS and on the offsets that the search finds. For the same
+configuration and records it is one edge more when the command finds the core
+root gate closed. The specification's Root gate latency section gives the
+edges on which the gate closes and on which a command's request reaches it.
 
 A command is refused, with ERROR and STATUS.REFUSED, when BUSY is 1, when
-CORE_READY is 0, when OP or RECORD is not valid, or for RUN when LEN1 is 0.
+CORE_READY is 0, when OP is not valid, when a CAPTURE names RECORD 3, or for
+RUN when LEN1 is 0.
 
 Where requests meet
 -------------------
@@ -336,8 +355,8 @@ read of CMD in release 1.4.
        before the CMD write
    * - CMD write while BUSY
      - refused, the running command is not affected
-   * - CMD write while CORE_READY is 0, or in the first cycle after
-       ``core_rst_n`` rises
+   * - CMD write while CORE_READY is 0, or a CMD write whose address phase
+       is taken on the first ``hclk`` edge after ``core_rst_n`` rises
      - refused
    * - AHB transfer in the first cycle after ``hresetn`` rises
      - taken normally
@@ -351,6 +370,10 @@ read of CMD in release 1.4.
    * - ``rx_rst_n`` during a capture
      - the capture ends with CAPTURE_ERR set for its record, LEN_r gives the
        samples stored, and DONE is set
+   * - CAPTURE whose CMD write ends while ``rx_rst_n`` is 0, or within four
+       ``rx_clk`` cycles after it rises
+     - the capture ends at once with CAPTURE_ERR set, LEN_r 0 and DONE.
+       Within the four cycles it may instead run normally
    * - ``rx_rst_n`` during a RUN
      - no effect on the run
    * - capture armed while ``rx_frame`` is 1

@@ -474,10 +474,13 @@ A reset of one domain alone does the following.
 - ``rx_rst_n``: the rx domain resets. Both FIFO sides are flushed, and a
   capture in progress ends with its CAPTURE_ERR bit set and the length
   stored so far. A pass is not affected.
-- ``hresetn``: the registers return to their defaults. The core sees the reset
-  through a synchronizer and aborts to idle: the sequencer stops issuing, the
-  datapath is cleared, a beat already offered on the decoder link stays until
-  it transfers, and no further beat is sent.
+- ``hresetn``: the registers return to their defaults. The records count as
+  empty: LEN_r is 0, and a RUN reads a record not captured since as zeros.
+  The core sees the reset through one ``hclk`` flop and two core_clk flops and
+  aborts to idle: the sequencer stops issuing and the datapath is cleared.
+  Beats may still be offered up to the third core_clk edge after the ``hclk``
+  edge that first samples ``hresetn`` at 0. The last of them stays until it
+  transfers, and no beat follows.
 
 Modes
 -----
