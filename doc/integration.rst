@@ -1078,9 +1078,8 @@ Firmware sequence
    LEN1.
 
 Arming a capture takes at most 12 ``rx_clk`` cycles and 13 core cycles from
-the end of the CMD write's data phase: the command crossing, the opening of
-the receive gate, the FIFO flush and the arm's crossing (the sizes and
-margins, Capture FIFO). Firmware therefore writes CAPTURE at least 100 ns,
+the end of the CMD write's data phase (the sizes and margins, Capture FIFO,
+gives its steps). Firmware therefore writes CAPTURE at least 100 ns,
 and at least 20 ``rx_clk`` cycles, before the sector's frame starts, which
 also covers synchronizers that resolve late. A capture armed too late waits
 for the next frame.

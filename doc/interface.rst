@@ -148,10 +148,9 @@ Receive lanes
 -------------
 
 Each lane is valid from 250 ps before to 250 ps after each ``rx_clk`` edge at
-the pins. A frame may start on either edge. Its first edge carries samples 0
-(``rx_data[5:0]``) and 1 (``rx_data[11:6]``), and each later edge the next
-two. ``rx_frame`` is sampled on both edges with its samples. Capture rules
-are in the specification's Capture section.
+the pins. ``rx_frame`` is sampled on both edges with its samples. A frame
+may start on either edge. Which samples each edge carries, and the other
+capture rules, are in the specification's Capture section.
 
 Decoder link
 ------------
@@ -278,8 +277,8 @@ DONE or ABORTED.
 
 CORE_READY falls on the second ``hclk`` edge after ``core_rst_n`` falls. A CMD
 write whose wait state ends before then is taken, and then dropped with
-ABORTED. CORE_READY rises within 5 core_clk and 6 ``hclk`` cycles after
-``core_rst_n`` rises.
+ABORTED. One whose wait state ends on that edge is refused. CORE_READY rises
+within 5 core_clk and 6 ``hclk`` cycles after ``core_rst_n`` rises.
 
 ``irq`` is 1 while any STATUS bit enabled in IRQ_EN is 1.
 
@@ -365,8 +364,10 @@ read of CMD in release 1.4.
        set. No beat of it comes out after the reset, not even one held in
        the pipeline by a decoder stall
    * - ``hresetn`` during a command
-     - registers return to defaults. The core aborts to idle. A beat already
-       offered transfers when ``dec_ready`` allows, and no beat follows it
+     - registers return to defaults. The core aborts to idle. Beats may
+       still be offered up to the third core_clk edge after the ``hclk``
+       edge that first samples ``hresetn`` at 0. The last of them transfers
+       when ``dec_ready`` allows, and no beat follows it
    * - ``rx_rst_n`` during a capture
      - the capture ends with CAPTURE_ERR set for its record, LEN_r gives the
        samples stored, and DONE is set

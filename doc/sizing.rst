@@ -67,11 +67,11 @@ spare, and 8 is a power of two, as Gray pointers need. A slower zone only adds
 margin.
 
 Every arm and every reset runs the flush handshake before the next capture.
-Arming a capture opens the receive gate, runs the request and acknowledge
-through both synchronizers and back to rest, and passes the arm across. That
-is about 15 ``rx_clk`` cycles and 15 core cycles, about 40 ns at 625 MHz, from
-the command reaching the core to the first entry that can be written. It comes
-before the frame, so it costs no samples.
+Arming a capture passes the command into the core, opens the receive gate,
+runs the flush request and acknowledge through both synchronizers and back to
+rest, and passes the arm across. That is at most 12 ``rx_clk`` cycles and 13
+core cycles from the end of the CMD write's data phase, about 32 ns at
+625 MHz. It comes before the frame, so it costs no samples.
 
 Output FIFO and round trip
 --------------------------

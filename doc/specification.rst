@@ -314,8 +314,8 @@ Capture
 
 ``rx_data`` and ``rx_frame`` are double data rate, center aligned to
 ``rx_clk``. Each edge carries two samples, ``rx_data[5:0]`` the earlier and
-``rx_data[11:6]`` the later, and one frame bit. The rising edge carries
-samples 4m and 4m + 1, and the falling edge 4m + 2 and 4m + 3.
+``rx_data[11:6]`` the later, and one frame bit. The first edge of a record,
+rising or falling, carries samples 0 and 1, and each later edge the next two.
 
 A capture is armed by command. The record starts with the first edge whose
 frame bit is 1 after an edge whose frame bit was 0, both after arming, so a
@@ -478,9 +478,8 @@ A reset of one domain alone does the following.
   empty: LEN_r is 0, and a RUN reads a record not captured since as zeros.
   The core sees the reset through one ``hclk`` flop and two core_clk flops and
   aborts to idle: the sequencer stops issuing and the datapath is cleared.
-  Beats may still be offered up to the third core_clk edge after the ``hclk``
-  edge that first samples ``hresetn`` at 0. The last of them stays until it
-  transfers, and no beat follows.
+  The beats that the decoder link may still see are given in the interface
+  (Where requests meet, ``hresetn`` during a command).
 
 Modes
 -----
