@@ -33,6 +33,26 @@ sim-reset:
 
 .PHONY: sim-reset
 
+# SEQUENCE TESTS
+# tb/mrc_sequence_tb.sv plays command sequences that the main bench does not,
+# with the main bench inside it, once for each test of SIM_SEQUENCE_TESTS. The
+# sign-off configuration runs the same bench as an extra bench.
+SIM_SEQUENCE_FILES := tb/kit_cell_models.v tb/fakeram_256x128.v tb/fakeram_256x64.v tb/mrc_tb.sv tb/mrc_sequence_tb.sv
+SIM_SEQUENCE_TOP   := mrc_sequence_tb
+SIM_SEQUENCE_TESTS := align_off
+
+sim-sequence:
+	@test -n "$(RTL_FILES)" || { echo "sim-sequence: no RTL files in $(DESIGN)"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	@for test in $(SIM_SEQUENCE_TESTS); do \
+	  printf '%s\n' $(RTL_FILES) $(SIM_SEQUENCE_FILES) +test=$$test > $(BUILD)/sim_sequence_$$test.f; \
+	  echo "sim-sequence: $(SIM_SEQUENCE_TOP) +test=$$test"; \
+	  $(call run_simulation,$(BUILD)/sim_sequence_$$test.f,$(SIM_SEQUENCE_TOP),$(BUILD)/logs/sim_sequence_$$test.log,BENCH PASS) || exit 1; \
+	  echo "sim-sequence: $$test passed"; \
+	done
+
+.PHONY: sim-sequence
+
 # SCAN SHIFT TEST
 # The netlist of the first global placement, where the chains are stitched,
 # shifts a pattern through every chain. The kit's cell models are written
