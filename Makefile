@@ -206,7 +206,7 @@ check-final: $(BUILD)/final.odb flow/check_final.tcl flow/lanes.tcl flow/report_
 
 # MODEL
 model-test:
-	@python3 -m pytest -q model/test_model.py
+	@python3 -m pytest -q model/test_model.py model/test_extra_cases.py
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the one it
@@ -268,7 +268,7 @@ picture: $(BUILD)/final.odb
 # netlist against the patched RTL, and run its early sign-off and its
 # function checks.
 CI_EARLY := signoff-early
-CI_STEPS := model-test sim-reset signoff-function ci-flow equiv sim-scan $(CI_EARLY) check-floorplan eco1-model-test eco1-function 1g1-function 1g1b-function eco2-function \
+CI_STEPS := model-test sim-reset sim-sequence signoff-function ci-flow equiv sim-scan $(CI_EARLY) check-floorplan eco1-model-test eco1-function 1g1-function 1g1b-function eco2-function \
             tall-check-floorplan tall-equiv tall-early tall-function
 ci:
 	@passed=0; failed=0; \

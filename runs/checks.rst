@@ -378,3 +378,15 @@ repository.
      - ``parent: ss setup the model reads more than 5.0 ps over the block at
        22 ports: dec_first 7.1 ps, dec_last 7.8 ps, dec_valid 8.1 ps, irq
        8.0 ps, ...``, exit 1
+   * - sequence bench (``make sim-sequence``, ``tb/mrc_sequence_tb.sv``)
+     - a scratch copy of the RTL that clears the result offsets for PAIRS 1
+       in place of 0, named by a scratch design description; and the
+       bench run with ``+test=bogus``
+     - ``BENCH FAIL 245 failed checks, first: decoder: beat 0 (pass 1, n 0)
+       is 0x9ff00, expected 0x9fe01`` and ``sim: mrc_sequence_tb exited with
+       1``, make failed; ``unknown test 'bogus'``, exit 1
+   * - extra cases (``model/test_extra_cases.py``, ``make model-test``)
+     - the generator changed to write ``align_off`` with PAIRS 192; and
+       the committed ``align_off/rx0.hex`` with one word changed
+     - ``AssertionError: assert 192 == 0`` and ``AssertionError: rx0.hex``,
+       each test failed

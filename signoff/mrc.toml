@@ -118,6 +118,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between chain segments of different clocks or edges hold the data for half a scan cycle"
 
+# EXTRA BENCH
+# Sequences of commands that the main bench does not play, run on its own
+# procedures and checks, with the main bench standing inside.
+[[extra_bench]]
+top = "mrc_sequence_tb"
+files = ["tb/fakeram_256x128.v", "tb/fakeram_256x64.v", "tb/mrc_tb.sv", "tb/mrc_sequence_tb.sv"]
+plusargs = ["+test=align_off"]
+
 # POWER
 # Every macro counts as active at the specification's figure, which bounds five active at once.
 [power]
